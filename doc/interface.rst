@@ -76,7 +76,7 @@ Departures from these rules are handled as follows.
 * A valid segment that is neither a start nor inside an open packet is an
   orphan. It is removed and counted in ``DISCARDED_SEGMENTS``.
 * A ``sop`` or ``eop`` on a segment whose ``valid`` is low is ignored and
-  counted in ``PROTOCOL_ERRORS``.
+  counted in ``PROTOCOL_ERRORS``, once for the segment.
 * A start inside an open packet is counted in ``PROTOCOL_ERRORS``. The new
   start is taken, so the open packet leaves without an end segment, as it
   arrived.
@@ -159,7 +159,12 @@ telemetry bus is not reset and is not affected by either reset.
 A packet is parsed from its first ``WINDOW_BYTES`` bytes, the window. Byte
 offsets below count from the first byte of the packet. When the packet ends
 inside the window, bytes at and after its end are parsed as zero. The frame
-length is the number of bytes from the start to the end of the packet.
+length is the number of valid bytes from the start to the end of the packet.
+
+A window lane belongs to the packet while no earlier lane of the window holds
+its end and no start stands between lane 0 and that lane. Lanes that do not
+belong, and idle lanes, are parsed as zero. A packet cut by a start inside it
+(section 2.2) therefore has no end in its window.
 
 4.2 Parse graph
 ---------------
@@ -224,9 +229,10 @@ Step                Change                                                      
 TTL floor           TTL becomes ``TTL_FLOOR`` when it is lower                  IPv4
 DSCP remap          DSCP becomes ``DSCP_MAP[DSCP]``, ECN is kept                IPv4
 Option NOP          Bytes L3+20 to L4-1 become 0x01                             IPv4, IHL > 5
-TCP flag scrub      Byte L4+13 is ANDed with the inverse of ``SCRUB_MASK[7:0]``  TCP, FO = 0
-                    and bits 3 to 0 of byte L4+12 with that of
-                    ``SCRUB_MASK[11:8]``
+TCP flag scrub      Byte L4+13 is ANDed with the inverse of ``SCRUB_MASK[7:0]``  TCP, FO = 0,
+                    and bits 3 to 0 of byte L4+12 with that of                  total length
+                    ``SCRUB_MASK[11:8]``                                        at least
+                                                                                4 x IHL + 20
 ==================  ==========================================================  ===========
 
 Checksums are updated incrementally by equation 3 of RFC 1624,
@@ -258,12 +264,13 @@ counted in ``RUNTS``, whatever its contents.
 -----------------
 
 For every IPv4 packet with verdict PASS or SLOW the expected length is
-L3 + total length. A frame that is longer than ``MAX_LENGTH``, or whose end is
-beyond its window and which is shorter than its expected length, cannot be
-dropped because its start has left. It leaves with ``tx_error`` high on its end
-segment and is counted once in ``LENGTH_ERRORS``. The ``MAX_LENGTH`` check
-applies to every frame. A frame that ends inside its window and is shorter than
-its expected length is dropped by rule 6 instead.
+L3 + total length, taken as 16,383 when it is larger. A frame that is longer
+than ``MAX_LENGTH``, or an IPv4 frame with verdict PASS or SLOW that is shorter
+than its expected length, leaves with ``tx_error`` high on its end segment and
+is counted once in ``LENGTH_ERRORS``. The ``MAX_LENGTH`` check applies to every
+frame that leaves with an end segment. Most short frames that end inside their
+window are dropped by rule 6 before this check. A frame cut by a start inside
+it has no end segment and gets no length check.
 
 6. Register ring
 ================
@@ -280,8 +287,8 @@ from ``ring_in`` to ``ring_out``.
 
 A message is two words on consecutive cycles, a header and then a data word.
 Messages may follow each other with no gap. A header whose next cycle has
-``ring_in_valid`` low is not a message; it passes unchanged and no node acts on
-it. The header is laid out as shown below.
+``ring_in_valid`` low is not a message. No node reads or writes for it, though
+the node it names may have set its STATUS. The header is laid out as shown below.
 
 =========  ==========  ======================================================
 Bits       Field       Meaning
@@ -293,7 +300,8 @@ Bits       Field       Meaning
 =========  ==========  ======================================================
 
 The data word carries the write data, and for a read it returns with the read
-value, zero-extended. A node that takes a message sets STATUS to the larger of
+value, zero-extended. Write data is cut to the register's width. A write to a
+read-only register returns ERROR and changes nothing. A node that takes a message sets STATUS to the larger of
 the STATUS it received and its own code, listed below. A node 15 message is
 taken by every tile, so it returns with the worst code of the eight tiles and
 the read value of tile 7. The top's node does not take node 15.
@@ -304,7 +312,7 @@ STATUS    Name       Meaning
 0         NONE       No node took the message
 1         DONE       Written or read
 2         REFUSED    Not done, because a commit or snapshot was in flight
-3         ERROR      Not done, because the address is not mapped
+3         ERROR      Not done, because the address is not mapped or is read-only
 ========  =========  ===========================================================
 
 6.2 Shadow and active configuration

@@ -1,0 +1,642 @@
+..
+   ----------------------------------------------------------------------
+   specification.rst
+   Design, clocking and floorplan of Tufa-HNF
+   ----------------------------------------------------------------------
+
+==========================
+Tufa-HNF specification
+==========================
+
+1. Design
+=========
+
+1.1 Function
+------------
+
+Tufa-HNF normalizes IPv4 headers and their TCP or UDP headers on a 1.2 Tb/s
+packet stream. It is the inspection front end of an inline security ASIC,
+which carries four copies, one for each group of three 400GbE ports. Packets
+arrive on a 1024-bit segmented bus of eight 16-byte segments, one beat in every
+cycle of the 1.125 GHz core clock, with no backpressure. Each packet leaves on
+an equal bus after a constant 14 cycles, rewritten, unchanged and marked for
+the slow path, or removed.
+
+The block is built in ASAP7 without macros, on two levels: eight copies of the
+hardened tile ``hnf_tile`` and the top ``tufa_hnf``. Everything seen at the
+ports and registers of both levels is given in Tufa-HNF interface. This
+document gives the design behind it, its clocking, floorplan and budgets, and
+the derivation of its main sizes. Every size and count here is an estimate
+until the first synthesis, and no synthesis, placement or simulation has been
+run yet.
+
+1.2 Parse graph
+---------------
+
+The parse graph is Ethernet, then IPv4 with options sized by IHL, then TCP or
+UDP, after Extracting TCP/IP Headers at High Speed for the Anonymized Network
+Traffic Graph Challenge, section IV. One 802.1Q tag (TPID 0x8100) is accepted
+before the EtherType, because the full-load workload is tagged. Any other
+packet passes unchanged. Frames on the bus carry no FCS.
+
+The header offsets of the graph are listed below, counted from the first byte
+of the packet.
+
+=================  ======================  ===========================================
+Header             Start                   Length
+=================  ======================  ===========================================
+Ethernet           0                       14 bytes, or 18 with one 802.1Q tag
+IPv4 (L3)          14, or 18 when tagged   4 x IHL bytes, 20 to 60
+TCP (L4)           L3 + 4 x IHL            20 bytes fixed part
+UDP (L4)           L3 + 4 x IHL            8 bytes
+=================  ======================  ===========================================
+
+The L4 header is parsed, checked and rewritten only at fragment offset 0,
+because a later fragment carries payload where a header would be. Later
+fragments get only the IPv4 rewrites. The fields, verdict rules and rewrite
+steps are given in Tufa-HNF interface, sections 4.2 to 4.5.
+
+2. Units
+========
+
+The units, their level and their estimated size are listed below. The cell
+estimates are 22,000 for the tile and 19,000 for the top's own logic, which is
+41,000 unique and 195,000 placed cells.
+
+========================  ======================  =====  ==========================================================
+Unit                      Module                  Level  Function
+========================  ======================  =====  ==========================================================
+Boundary detection        ``hnf_boundary``        top    Input register, open-packet state, orphan removal, runt
+                                                         decision, column registers that drive the tiles
+Parser lane               ``hnf_parser``          tile   L3 and L4 location, IPv4 checks, fragment rules, verdict
+                                                         and drop reason
+Rewrite                   ``hnf_rewrite``         tile   TTL floor, DSCP remap, TCP flag scrub, option NOP,
+                                                         incremental checksum update
+Tile                      ``hnf_tile``            tile   Port registers, lane 0 pass-through, clock gating of
+                                                         lanes 1 to 3
+Merge and compaction      ``hnf_merge``           top    Write-back slices, wrap write-back, drop removal, length
+                                                         checks, compaction, output register
+Ring node                 ``hnf_ring_node``       both   One node in the top and one in each tile
+Tile registers            ``hnf_tile_registers``  tile   Shadow and active configuration, drop counters, snapshot
+Top registers             ``hnf_top_registers``   top    Commit and snapshot, frame length limits, top counters,
+                                                         apply and snapshot strobes to the tiles
+Ring reset                ``hnf_ring_reset``      both   Delayed shadow reset and stretched node reset
+Telemetry pipe            ``hnf_telemetry_pipe``  top    Two register stages on the 512-bit telemetry bus
+Test clock control        ``hnf_test_clocks``     top    Shift phase generator, ``scan_phase``, clock muxes
+Reset synchronizers       ``hnf_reset_sync``      top    One for each clock domain, followed by a pipelined tree
+Wrappers                  ``hnf_clock_gate``,     both   The only places where a kit cell is instantiated
+                          ``hnf_sync``,
+                          ``hnf_clock_mux``
+========================  ======================  =====  ==========================================================
+
+3. Data path
+============
+
+3.1 Windows and tiles
+---------------------
+
+A packet is handled by the tile at the segment position where it starts. Tile
+k takes the window that starts at segment k, which is segments k to k+3 of the
+beat, where segments past 7 come from the next beat (the lookahead segments).
+``WINDOW_BYTES`` is 64. Only 64, 72 and 80 are allowed, because a window under
+58 bytes leaves the tagged TCP header of the full-load frame outside it. A
+window takes ceil(``WINDOW_BYTES``/16) segments and the top holds one fewer
+lookahead segments (three at 64 bytes, four at 72 and 80). The window is raised
+after the first synthesis only if that brings the tile nearer its estimate.
+
+Tile k always returns its whole window. Its own segment (lane 0) passes through
+six registers every cycle, while lanes 1 to 3 and the parser and rewrite stages
+are clock gated by a valid start at lane 0 entering each stage. Every segment
+therefore reaches the merge through the tile that owns it, and the top needs no
+delay line for the data.
+
+3.2 Verdicts and runts
+----------------------
+
+The verdict rules are applied in the order of Tufa-HNF interface, section 4.3.
+Every drop rule on an IPv4 header that lies wholly in the window (version, IHL,
+length, checksum and both fragment rules) comes before the rule that sends a
+packet to the slow path because its L4 header ends beyond the window. A fault
+that is visible in the window therefore always drops the packet.
+
+Runts are decided in the top. Boundary detection compares each frame that
+starts in a beat with the active ``MIN_LENGTH`` and sends the result to the
+tile as ``win_runt``. The tile then gives the verdict DROP and counts nothing,
+and the top counts the frame in ``RUNTS``. A runt always ends inside its
+window, because ``MIN_LENGTH`` is at most 63.
+
+A frame longer than ``MAX_LENGTH``, or shorter than its L2 header plus the IPv4
+total length while its end lies beyond the window, cannot be dropped once its
+start has left. The tile returns the length that the IPv4 header implies, the
+top counts the bytes of the frame, and at the end segment such a frame is
+marked with ``tx_error`` and counted.
+
+3.3 Merge
+---------
+
+Each write-back slice takes one segment from the window that covers it with an
+active start, while the segment belongs to the packet that opened the window,
+and otherwise from lane 0 of the tile that owns it. The parts of windows that
+fall in the next beat (tiles 5, 6 and 7 at 64 bytes, and tile 4 too at 72 or
+80) are written into that beat one cycle later, at the east end where that
+beat passes. A packet with a drop verdict has all its segments cleared, up to
+its end segment in a later beat, by an open-packet drop state that the merge
+keeps across beats. Survivors are then compacted toward segment 0 by three
+shift stages of 1, 2 and 4 segments, least significant first. Each segment
+moves by the count of removed segments below it, so no two segments collide.
+
+The valid, start and end flags are control and are reset in every pipeline
+stage, while the data is not. After the core reset ends, boundary detection
+removes input segments until the first start and counts them, so a packet cut
+by the reset never leaves as a spliced frame.
+
+3.4 Pipeline and latency
+------------------------
+
+The register stages from input to output are listed below. The requirement is
+a constant latency of at most 16 cycles.
+
+=====  =========  ==============================  =============================================================
+Stage  Cycles     Place                           Function
+=====  =========  ==============================  =============================================================
+L1     1          top, west end of the spine      Input register, no logic before it
+L2     1          top, west end of the spine      Open-packet state, orphan removal, protocol error and discard
+                                                  counts, discard until the first start after a core reset
+L3     1          top, spine beside each column   Column registers holding segments 2c to 2c+4 for tiles 2c
+                                                  and 2c+1 (segments past 7 taken from L1), runt decision,
+                                                  drive of the ``win_`` ports
+L4     1          tile                            Port register
+L5-L8  4          tile                            Parser and rewrite
+L9     1          tile                            Port register, drive of the ``rw_`` ports
+L10    1          top, spine beside each column   Write-back slices
+L11    1          top                             Transport east and wrap write-back
+L12    1          top, east end                   Drop removal, length checks, compaction
+L13    1          top, east end                   Compaction
+L14    1          top, east end                   Output register, no logic after it
+Total  14                                         Two cycles under the limit
+=====  =========  ==============================  =============================================================
+
+4. Clocks and modes
+===================
+
+4.1 Clocks
+----------
+
+The clocks are listed below with their SDC names. Setup uncertainty is 3% of
+each period and hold uncertainty is 8 ps on every clock. The ring and test
+clocks are asynchronous to the core clock.
+
+===================  ==============================  ===========  =======  ======  ===============
+SDC name             Source                          Period       Setup    Hold    Modes
+===================  ==============================  ===========  =======  ======  ===============
+``core_clk``         port ``clk``                    888.9 ps     26.7 ps  8 ps    func, capture
+``ring_clk``         port ``ring_clk``               4.000 ns     120 ps   8 ps    func, capture
+``test_clk``         port ``test_clk``               833.3 ps     25 ps    8 ps    shift
+``shift_clk0`` to    phase generator in the top      3.333 ns     100 ps   8 ps    shift
+``shift_clk3``
+``shift_clk``        tile ports ``clk``,             3.333 ns     100 ps   8 ps    shift (tile)
+                     ``ring_clk``
+===================  ==============================  ===========  =======  ======  ===============
+
+4.2 Shift phases
+----------------
+
+The phase generator is a two-bit counter on ``test_clk`` and four clock gates.
+Phase g is ``test_clk`` passed by an ``hnf_clock_gate`` whose enable is a count
+of g, so it is one pulse of the test clock in every four. It rises g x 833 ps
+after phase 0 and is high for 417 ps, which is ``-edges`` 2g+1, 2g+2 and 2g+9
+of ``test_clk``. The counter is held at 0 while ``scan_en`` is low, so shift
+always starts at phase 0. All four phases are low whenever ``test_clk`` is
+stopped low. The two counter flops are the only flops outside the scan chains,
+because they make the shift clocks.
+
+The count leaves the block on ``scan_phase``, registered on ``test_clk``, so
+that a scan controller on ``test_clk`` launches each group's scan inputs on a
+known edge. The launch rule is given in Tufa-HNF interface, section 7.2.
+
+4.3 Modes and clock muxes
+-------------------------
+
+The three modes are set by case analysis on ``test_mode`` and ``scan_en`` as
+shown below. Capture is at speed on the functional clocks.
+
+=======  =============  ===========  =================  =================
+Mode     ``test_mode``  ``scan_en``  Core flops         Ring flops
+=======  =============  ===========  =================  =================
+func     0              0            ``core_clk``       ``ring_clk``
+shift    1              1            ``shift_clk``\ g   ``shift_clk``\ g
+capture  1              0            ``core_clk``       ``ring_clk``
+=======  =============  ===========  =================  =================
+
+For each group the top has two clock muxes, one for core flops and one for
+ring flops, which select ``shift_clk``\ g when ``test_mode`` and ``scan_en`` are
+both high. The eight muxes stand together at the clock root in the spine
+center, so that the four trees of each domain diverge at one point. ASAP7 has
+no clock mux cell, so ``hnf_clock_mux`` is an AO22. Its select must change only
+while ``clk``, ``ring_clk`` and ``test_clk`` are stopped low, to avoid a short
+pulse on every flop of the group.
+
+In shift the scan flops take SI, but the ASAP7 scan flop Liberty keeps an
+unconditioned setup and hold check on D. Functional paths between groups would
+then be timed at 833 ps less uncertainty. The shift constraints therefore set
+false paths between different shift clocks through the D pins of scan flops,
+with that reason, and the shift simulation covers those paths.
+
+5. Shift groups
+===============
+
+Group g holds tiles 2g and 2g+1 in floorplan column g, the top's flops of
+segments 2g and 2g+1 (their column registers, write-back slices, transport,
+compaction and output registers) and telemetry bits 128g to 128g+127. The
+top's shared control (ring node, registers, handshakes, counters and reset
+trees) is assigned to the groups with the fewest top flops, so that the four
+groups' top flops differ by less than 5%. Each group has six top chains, and
+the chains of a level must be balanced within 5%.
+
+Each group's estimated share of the scan flops is given below. It rests on
+about 4,450 flops in a tile and 11,700 in the top, of which 1,024 are telemetry
+flops and about 600 shared control. The remaining 10,076 are taken as spread
+evenly over the eight segments. These are estimates until the first synthesis.
+
+=====  ======  ==========  ============  ==========  =======  ======  ======
+Group  Tiles   Tile flops  Top segment   Telemetry   Shared   Total   Share
+                           flops         flops       control
+=====  ======  ==========  ============  ==========  =======  ======  ======
+0      0, 1    8,900       2,519         256         150      11,825  25.0%
+1      2, 3    8,900       2,519         256         150      11,825  25.0%
+2      4, 5    8,900       2,519         256         150      11,825  25.0%
+3      6, 7    8,900       2,519         256         150      11,825  25.0%
+All            35,600      10,076        1,024       600      47,300  100%
+=====  ======  ==========  ============  ==========  =======  ======  ======
+
+The limit is 30% for each group. Assigning the top's flops by floorplan column
+instead would give group 3 the east end, about 15,600 flops or 33%. The wrap
+write-back adds about 390 flops to segments 0 to 2, which the assignment of the
+shared control offsets.
+
+6. Resets
+=========
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and may be asserted
+alone at any time for any number of cycles. Each is synchronized in the top by
+two plain flops in ``hnf_reset_sync`` and distributed as a synchronous reset
+through a pipelined tree for each group, since ASAP7 scan flops have no
+asynchronous reset. The ring reset is also synchronized into ``clk`` for the
+core side of the commit and snapshot handshakes, whose state on both sides is
+reset only by the ring reset. Control (valid, start and end flags, verdict
+flags, state machines and counters) is reset. Datapath registers are not.
+
+While the core domain is in reset the input bus is ignored, ``tx_valid`` is
+low, the counters and snapshot registers clear, and the active configuration
+returns to its reset values until the next commit. While the ring domain is in
+reset every ring node is idle, its output is invalid, both handshakes return to
+idle and the shadow configuration returns to its reset values. Traffic,
+counters and the active configuration are unaffected.
+
+The shadow registers are cleared four cycles of ``ring_clk`` after the ring
+nodes enter reset, and ``hnf_ring_reset`` holds the nodes in reset until then,
+however short the reset pulse. A commit whose copy is under way in the core
+domain therefore finishes before the shadow values change. The first access
+taken after each reset, and each register's reset domain, are given in
+Tufa-HNF interface, section 7.1.
+
+7. Register ring
+================
+
+The registers, the message format and the outcome of every access are given in
+Tufa-HNF interface, section 6. This section gives the design behind them.
+
+The ring runs on ``ring_clk`` from the south-edge port ``ring_in`` through the
+top's ring input register, the nodes of tiles 0 to 7 and then the top's node,
+to ``ring_out``. Each node registers the ring, recognizes its node number or
+the broadcast number, and answers in place. A tile takes its node number from
+its ``ring_node`` port, which the top ties to the instance index, because all
+eight tiles are one hardened layout.
+
+Ring writes go to a shadow copy of the configuration in the ring domain. The
+commit is a write to ``COMMIT`` in the top's node. Because that node is last on
+the ring, a commit reaches the top only after every write ahead of it has
+passed its tile, so a commit takes exactly the writes ahead of it. Each tile
+counts the commit messages (a header and data word of a write to node 8,
+address 0x000) that pass it, and subtracts one at each pulse of
+``ring_commit_end``. While its count is not zero the tile refuses shadow writes
+with STATUS REFUSED. The top pulses ``ring_commit_end`` once for every commit
+message that reaches it, at once when it refuses the commit because another is
+in flight, and otherwise when the commit's handshake completes. The shadow
+values are therefore stable from before a commit is taken until after every
+tile has copied them, which qualifies the crossing.
+
+The commit crosses into the core domain once, as a four-phase handshake
+through ``hnf_sync``. Its core side sends ``core_apply`` to every tile through
+register pipelines of equal length, and each tile and the top copy shadow to
+active configuration on the same beat. The core side answers a request that
+arrives while the core domain is in reset with an acknowledge and an error
+status, and changes nothing. The ring side never abandons a handshake and
+raises a request only while it sees the acknowledge low.
+
+A counter read returns a snapshot. A write to ``SNAPSHOT`` starts a second
+four-phase handshake, whose core side sends ``core_snapshot`` to every tile
+through equal pipelines, so that every counter is copied on one beat. The top
+raises ``ring_snapshot_busy`` to every tile before it raises the snapshot
+request toward the core domain, and lowers it only after the acknowledge, so
+that no snapshot register changes while a tile can answer a read from it.
+
+8. Test
+=======
+
+The block has full scan with the ICGs' SE pins on ``scan_en``. Every chain lies
+inside one group, so no chain crosses between phases and none needs a lockup
+latch. The tile has eight chains, which go straight to top-level scan ports.
+The top has 24 chains of its own flops, six in each group. The scan port of
+each chain is given in Tufa-HNF interface, section 7.2. The scan ports are
+declared in the RTL with outputs tied low, so that the tile's LEF and RTL
+agree, and scan insertion connects them.
+
+At the estimates of section 5, a tile chain holds about 556 flops and a top
+chain about 488. The chains of each level are balanced within 5%, and the
+shift length is set by the longest chain.
+
+The shift simulation runs every chain through the final netlists with the four
+phases staggered, starts and stops shift, captures on ``clk`` and unloads. The
+four-state reset simulation shows no unknown control output, including the
+four phases, after reset. Neither has been run yet.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The block is a rectangle with two rows of four tiles either side of an
+east-west spine. Column c, counted from the west, holds tile 2c in the north
+row and tile 2c+1 in the south row, which keeps each tile beside the segments
+of its window. The tiles face the spine with their long edge. South-row tiles
+are placed unmirrored and north-row tiles mirrored about the x axis, so the
+pin edge of the one tile layout faces the spine in both rows.
+
+The outline is given below in um from the lower-left corner of the die. These
+are first estimates, corrected after the first synthesis.
+
+======================  ===================================  ===========
+Item                    Position                             Size
+======================  ===================================  ===========
+Die                     0 to 485, 0 to 220                   485 x 220
+South tile row          y 5 to 60                            55 high
+Spine                   y 60 to 160                          100 high
+North tile row          y 160 to 215                         55 high
+Tile columns 0 to 3     x from 10.5, 128.5, 246.5, 364.5     110 wide
+Channels                x 120.5, 238.5, 356.5, each 8 wide   8 wide
+Middle third            x 161.7 to 323.3                     161.7 wide
+======================  ===================================  ===========
+
+9.2 Placement of the top
+------------------------
+
+Boundary detection registers the input once for each column, holding the
+segments that the column's two tiles use, so only the raw bus crosses each
+column boundary eastward and no segment runs back west. The input and boundary
+registers sit at the west end of the spine, and the compaction network and
+output registers at the east end. The column registers and write-back slices of
+each column are fenced in the spine beside that column. Routing all eight
+windows to one merge would put about 5,200 signals through the east end of
+the spine, against about 2,400 with the write-back beside the tiles
+(section 11.6).
+
+The telemetry registers are fenced in the middle third of the spine, and the
+telemetry bus crosses the tile rows on M7. The clock root, the clock muxes and
+the test clock control sit in the spine center, fed from the south edge through
+the middle channel of the south row. The channels hold no cells other than
+repeaters and the feed of clocks, resets and test signals.
+
+9.3 Pins
+--------
+
+The pins of the top are placed as listed below. The LEF of the built top is the
+final reference for their positions.
+
+===================  =====================================  ======  ============================  ========
+Interface            Ports                                  Pins    Edge and span                 Layers
+===================  =====================================  ======  ============================  ========
+Input bus            ``rx_*``                               1,080   west, y 60 to 160             M4, M6
+Output bus           ``tx_*``                               1,096   east, y 60 to 160             M4, M6
+Telemetry in         ``telem_in``                           512     north, middle third           M7
+Telemetry out        ``telem_out``                          512     south, middle third           M7
+Clocks and test      ``clk``, ``rst_n``, ``ring_clk``,      7       south, at the middle channel  M5
+                     ``ring_rst_n``, ``test_clk``,
+                     ``test_mode``, ``scan_en``
+Register ring        ``ring_*``                             34      south, west third             M5
+Scan                 ``scan_in``, ``scan_out``,             178     south, west and east thirds   M5
+                     ``scan_phase``
+===================  =====================================  ======  ============================  ========
+
+The tile's signal pins, 1,136 in all, lie on its spine-facing long edge, with
+the window ports on M3 and M5. Its power pins are on its M6 straps.
+
+9.4 Routing layers
+------------------
+
+Tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. The top's M7 signals are the telemetry bus across the tile rows and
+long spine routes.
+
+9.5 Power grid and bumps
+------------------------
+
+The tile grid has M1 and M2 rails and M5 and M6 straps. The top's own cells
+have the same rails and straps in the spine, and the top adds M7, M8 and M9
+straps over the whole die, which reach each tile's M6 straps. Strap widths and
+pitches are set by the power grid script and recorded with its run. Bumps sit
+on a 50 um grid over the whole block, VDD and VSS alternating, which gives
+about 40 bump sites on the die (10 x 4 at a 25 um offset). Each bump is
+modeled in the IR analysis as source points on the M9 straps under its pad.
+
+10. Budgets
+===========
+
+The budgets that bind each level are listed below. They are targets. No figure
+has been measured against them yet.
+
+============================  =========  =========  ========================================================
+Budget                        Tile       Top        Basis
+============================  =========  =========  ========================================================
+Setup at SS 0.63 V 100 C      0 ps       0 ps       3% uncertainty and 5% OCV included, in all three modes
+Hold at SS and FF             0 ps       0 ps       8 ps uncertainty, in all three modes
+Placed setup, milestone 1     -44 ps     -44 ps     within 5% of the core period
+Static IR, full load          0.8%       1.6%       section 11.8
+Static IR, shift              1.0%       2.0%       section 11.8
+SLVT cells                    25%        25%        appliance thermal budget
+Hold buffer area              8%         8%         of cell area, kept under
+Utilization                   57%        none       tile aspect 2:1
+Planned cells in the limits   44,000     38,000     twice the estimate, section 11.5
+Shift group share             none       30%        of all scan flops, section 5
+Chain balance                 5%         5%         between the chains of a level
+============================  =========  =========  ========================================================
+
+Under the SLVT cap the compaction crossbar and the checksum trees are the
+critical paths. The RTL is pipelined for about 20 gate levels between flops at
+the slow corner.
+
+11. Derivation of sizes and margins
+===================================
+
+11.1 Core clock
+---------------
+
+The core clock is set by the shortest frame that wastes most of its last
+segment. A 65-byte frame takes five segments, 80 bytes of the 128-byte bus,
+and on the line it takes 85 bytes with 20 bytes of preamble and gap. The FCS,
+removed before the bus, is not counted, which errs on the safe side. The
+arithmetic is as follows.
+
+======================================  ======================================
+Quantity                                Value
+======================================  ======================================
+Bits a frame on the line                (65 + 20) x 8 = 680
+Frames a second at 1.2 Tb/s             1.2e12 / 680 = 1.765e9
+Frames a beat                           128 / 80 = 1.6
+Clock needed                            1.765e9 / 1.6 = 1.103 GHz
+Clock chosen                            1.125 GHz, 888.9 ps, 2.0% above need
+======================================  ======================================
+
+The same count gives the need for any frame length L as 1,171.9 MHz x
+16 ceil(L/16) / (L + 20). It is at most 1,125 MHz for every length up to
+112 bytes. It exceeds 1,125 MHz for some lengths from 113 bytes and for every
+length from 481 bytes, by at most 3.8% (1,168 MHz at 1,505 bytes), because the
+bus at 1.125 GHz moves 1,152 Gb/s of frame bytes. A stream of such long frames
+at the full 1.2 Tb/s line rate is more than the bus can carry. The block has no
+backpressure, so the rate on its input bus is bounded by the sender.
+
+11.2 Workload throughput
+------------------------
+
+The full-load workload sends 66-byte 802.1Q-tagged TCP frames back to back,
+five segments each, which is 1.6 frames a beat. At 1.125 GHz that is 1.8e9
+frames a second, and with 20 bytes of preamble and gap each frame is 688 bits
+on the line, so the workload carries 1.8e9 x 688 = 1,238 Gb/s. The testbench
+reports the throughput and latency of this run, and they must reach 1,200 Gb/s
+and at most 16 cycles.
+
+11.3 Port budgets
+-----------------
+
+The port budgets are set by the neighbours of the block, and the block keeps
+the rest of the period less the setup uncertainty, as listed below. Budgets are
+from the mean clock arrival at the registers.
+
+===========================  ==========  ============  ============================  ===========================
+Ports                        Clock       Period        Outside                       Inside
+===========================  ==========  ============  ============================  ===========================
+``rx_*``                     core_clk    888.9 ps      400 ps, the aggregator abuts  889 - 400 - 26.7 = 462 ps
+``tx_*``                     core_clk    888.9 ps      445 ps, half the period       889 - 445 - 26.7 = 417 ps
+``telem_in``, ``telem_out``  core_clk    888.9 ps      445 ps each side              417 ps each side
+``ring_*``                   ring_clk    4.000 ns      1.6 ns, 40% of the period     4.000 - 1.6 - 0.12 = 2.28 ns
+``scan_in``, ``scan_out``    shift_clkg  3.333 ns      1.333 ns, 40% of the period   3.333 - 1.333 - 0.1 = 1.9 ns
+``scan_phase``               test_clk    833.3 ps      333 ps, 40% of the period     833 - 333 - 25 = 475 ps
+===========================  ==========  ============  ============================  ===========================
+
+The input and output buses are registered at the pins with no logic between,
+so the inside share is wire and buffering from the edge to the register
+column. The telemetry bus has its two register stages in the top, which that
+block's budget fixes. Each inside share of 417 ps covers about 110 um of M7
+from the die edge to the fenced registers.
+
+11.4 Tile ports
+---------------
+
+Both sides of every tile port are registered. The tile keeps 40% of the period
+on its side of each port and the top the other 60%, as listed below. The tile's
+constraints express this as input and output delays of 60% of the period.
+
+===========================  ===========  ============  ============
+Ports                        Period       Tile side     Top side
+===========================  ===========  ============  ============
+``win_*``, ``rw_*``,         888.9 ps     356 ps        533 ps
+``core_apply``,
+``core_snapshot``
+Ring ports                   4.000 ns     1.6 ns        2.4 ns
+Scan ports                   3.333 ns     1.333 ns      2.0 ns
+===========================  ===========  ============  ============
+
+The tile side holds only the route from the pin to the port register. The top
+side covers the route from a column register to the tile pin, or from the tile
+pin to a write-back slice up to one column east, about 120 um.
+
+11.5 Tile and cell counts
+-------------------------
+
+The tile holds about 4,450 scan flops at 0.3645 um2 and 17,550 other cells at
+0.10 um2, which is 1,622 + 1,755 = 3,377 um2 of cells. At 57% utilization that
+is 5,925 um2, and at an aspect of 2:1 the tile is 110 x 55 um (6,050 um2). The
+planned cells in the limits are twice the estimates (44,000 for the tile and
+38,000 for the top), since synthesis settings alone move the count by half. The
+size check allows a synthesized netlist of 1.5 times that setting.
+
+11.6 Spine tracks
+-----------------
+
+The east-west signals at each column boundary are estimated below. An input
+segment is 135 bits (data, valid, start, end and empty). A window lane returned
+to a write-back slice is 131 bits (data and the start, drop and slow flags of
+its window). A written-back segment is 152 bits (the input's 135 bits, slow,
+drop, expected length and its check flag).
+
+======================================  ==============  ==============  ==============
+Signals                                 Columns 0 to 1  Columns 1 to 2  Columns 2 to 3
+======================================  ==============  ==============  ==============
+Input segments of the current beat      6 x 135 = 810   4 x 135 = 540   2 x 135 = 270
+Lookahead segments of the next beat     3 x 135 = 405   3 x 135 = 405   3 x 135 = 405
+Window lanes to write-back slices       5 x 131 = 655   6 x 131 = 786   6 x 131 = 786
+Written-back segments going east        2 x 152 = 304   4 x 152 = 608   6 x 152 = 912
+Control, resets and ring                about 50        about 50        about 50
+Total                                   about 2,220     about 2,390     about 2,420
+======================================  ==============  ==============  ==============
+
+Of the 100 um spine, 80 um is counted for routing, which leaves 10 um beside
+each tile row for the escape of the window pins. The horizontal tracks in
+80 um are listed below.
+
+=====  ======  ===========
+Layer  Pitch   Tracks
+=====  ======  ===========
+M2     7 in 270 nm  2,074
+M4     48 nm   1,667
+M6     64 nm   1,250
+All            4,991
+=====  ======  ===========
+
+About 3,500 of these, 70%, are taken as usable, the rest going to the rails and
+pin access of the spine's own cells and to power straps. The worst boundary
+then uses about 69% of the usable tracks. With segments running back west, as
+first planned, it was about 78%.
+
+11.7 Die size
+-------------
+
+The die width is four tiles of 110 um and three channels of 8 um, 464 um, plus
+10.5 um at each end for the edge pins of the buses, 485 um in all. The height
+is two tile rows of 55 um and the 100 um spine, 210 um, plus 5 um at the north
+and south edges for the edge pins, 220 um in all. The west and east edges offer
+about 1,820 pin sites each on M4 and M6 within the spine, at every second
+track, for 1,080 and 1,096 pins. The tile's spine-facing edge offers about
+2,670 sites on M3 and M5 for its 1,136 signal pins.
+
+11.8 IR shares
+--------------
+
+Static IR must stay within 3% on each rail at 1.25 times full-load power, which
+is 2.4% at full-load power, and within 3% at shift power. In the hierarchy the
+drops of the two levels add, so the limit is shared out. The tile gets one
+third, measured from its M6 pins, and the top two thirds, measured from the
+bumps to the tile pins and its own cells, because the top's grid carries the
+current of all eight tiles.
+
+===========  ======  ======  ======
+Workload     Tile    Top     Sum
+===========  ======  ======  ======
+Full load    0.8%    1.6%    2.4%
+Shift        1.0%    2.0%    3.0%
+===========  ======  ======  ======
+
+The full-load activity is that of the throughput workload, in which every frame
+is rewritten. The shift workload is random fill on all chains at 300 MHz, with
+each group shifting on its own phase.
