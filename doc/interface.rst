@@ -282,8 +282,9 @@ The ring runs on ``ring_clk``. A word enters at ``ring_in_data`` when
 ``ring_in_valid`` is high and passes, one register stage each, through the ring
 input register of the top, the nodes of tiles 0 to 7 and the top's node, to
 ``ring_out_data``. Each node registers the word and may change it in place. The
-ring never stalls and drops no word. A word takes 10 cycles of ``ring_clk``
-from ``ring_in`` to ``ring_out``.
+ring never stalls and drops no word. Each node has an input and an output
+register, so a word takes 19 cycles of ``ring_clk`` from ``ring_in`` to
+``ring_out``.
 
 A message is two words on consecutive cycles, a header and then a data word.
 Messages may follow each other with no gap. A header whose next cycle has
@@ -341,8 +342,10 @@ arrives, the core side acknowledges with an error and copies nothing.
 
 Counter reads return a snapshot. A write of any value to ``SNAPSHOT`` in the top
 starts a second four-phase handshake, whose core side copies every counter of
-the tiles and the top into its snapshot register on one beat. While a snapshot
-is in flight, reads of snapshot registers are refused. A read of a snapshot
+the tiles and the top into its snapshot register on one beat. A snapshot is in
+flight from the cycle in which the top takes the write until its handshake
+completes, and reads of snapshot registers are refused during that time. A read
+that reaches a tile before then returns the previous snapshot. A read of a snapshot
 register before the first snapshot after a core reset returns zero.
 
 6.3 Tile registers
@@ -430,7 +433,8 @@ r    Name                   Counts
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
 synchronized in the top and distributed as a synchronous reset. Either reset
-can be asserted alone, at any time, for any number of cycles.
+can be asserted alone, at any time, and must be held low for at least three
+cycles of its clock.
 
 While the core domain is in reset, the input bus is ignored, ``tx_valid`` is
 low, every counter and snapshot register is cleared, and the active
@@ -438,7 +442,8 @@ configuration of every tile and the top returns to its reset value. The shadow
 configuration, the ring and any handshake in flight are unaffected. After the
 core reset ends, input segments are discarded and counted in
 ``DISCARDED_SEGMENTS`` until the first start, so a packet cut by the reset never
-leaves as a spliced frame. The active configuration stays at its reset values
+leaves as a spliced frame. A packet whose first beats left before the reset
+leaves without an end segment. The active configuration stays at its reset values
 until the next commit.
 
 While the ring domain is in reset, every node is idle and ``ring_out_valid`` is
@@ -478,9 +483,17 @@ is held at 0 while ``scan_en`` is low. Shift clock g is one pulse of
 after shift clock 0. ``scan_phase`` shows the count, registered on ``test_clk``.
 Group g holds tiles 2g and 2g+1 and a share of the top's flops. Its scan inputs
 are captured, and its scan outputs change, at the rising edge of shift clock g.
-A scan controller on ``test_clk`` therefore launches the ``scan_in`` bits of
-group g on the rising edge of ``test_clk`` that follows the pulse of group g,
-when ``scan_phase`` turns to g+1.
+Shift clock g rises at the edge of ``test_clk`` at which a flop on ``test_clk``
+samples ``scan_phase`` equal to g. A scan controller on ``test_clk`` launches
+the ``scan_in`` bits of group g at the next rising edge, at which it samples
+g+1, and samples the ``scan_out`` bits of group g at an edge at which it samples
+g.
+
+``clk``, ``ring_clk`` and ``test_clk`` must be stopped low while ``test_mode``
+or ``scan_en`` changes, because the clock selects are gates without glitch
+protection. The phase counter clears only on edges of ``test_clk``, so
+``test_clk`` must run for at least two cycles with ``scan_en`` low before the
+first shift.
 
 The scan ports of each group are listed below. Tile t's chain c is on port
 8t + c, and the top's chain j of group g on port 64 + 6g + j.

@@ -59,7 +59,7 @@ steps are given in Tufa-HNF interface, sections 4.2 to 4.5.
 2. Units
 ========
 
-The units, their level and their estimated size are listed below. The cell
+The units and their level are listed below. The cell
 estimates are 22,000 for the tile and 19,000 for the top's own logic, which is
 41,000 unique and 195,000 placed cells.
 
@@ -125,11 +125,13 @@ tile as ``win_runt``. The tile then gives the verdict DROP and counts nothing,
 and the top counts the frame in ``RUNTS``. A runt always ends inside its
 window, because ``MIN_LENGTH`` is at most 63.
 
-A frame longer than ``MAX_LENGTH``, or shorter than its L2 header plus the IPv4
-total length while its end lies beyond the window, cannot be dropped once its
-start has left. The tile returns the length that the IPv4 header implies, the
-top counts the bytes of the frame, and at the end segment such a frame is
-marked with ``tx_error`` and counted.
+A frame longer than ``MAX_LENGTH``, or an IPv4 frame with verdict PASS or SLOW
+that is shorter than its expected length, cannot be dropped once its start has
+left. The tile returns the length that the IPv4 header implies, held at 16,383
+when it is larger, and the top counts the bytes of the frame. At the end
+segment such a frame is marked with ``tx_error`` and counted, as given in
+Tufa-HNF interface, section 5.2. Most short frames that end inside their
+window are dropped by rule 6 before this check.
 
 3.3 Merge
 ---------
@@ -270,9 +272,7 @@ All            35,600      10,076        1,024       600      47,300  100%
 =====  ======  ==========  ============  ==========  =======  ======  ======
 
 The limit is 30% for each group. Assigning the top's flops by floorplan column
-instead would give group 3 the east end, about 15,600 flops or 33%. The wrap
-write-back adds about 390 flops to segments 0 to 2, which the assignment of the
-shared control offsets.
+instead would give group 3 the east end, about 15,600 flops or 33%.
 
 6. Resets
 =========
@@ -306,12 +306,13 @@ Tufa-HNF interface, section 7.1.
 The registers, the message format and the outcome of every access are given in
 Tufa-HNF interface, section 6. This section gives the design behind them.
 
-The ring runs on ``ring_clk`` from the south-edge port ``ring_in`` through the
-top's ring input register, the nodes of tiles 0 to 7 and then the top's node,
-to ``ring_out``. Each node registers the ring, recognizes its node number or
-the broadcast number, and answers in place. A tile takes its node number from
-its ``ring_node`` port, which the top ties to the instance index, because all
-eight tiles are one hardened layout.
+The ring runs on ``ring_clk`` from the south-edge ports ``ring_in_valid`` and
+``ring_in_data`` through the top's ring input register, the nodes of tiles 0 to
+7 and then the top's node, to ``ring_out_valid`` and ``ring_out_data``. Each
+node registers the ring, recognizes its node number or the broadcast number,
+and answers in place. A tile takes its node number from its ``ring_node`` port,
+which the top ties to the instance index, because all eight tiles are one
+hardened layout.
 
 Ring writes go to a shadow copy of the configuration in the ring domain. The
 commit is a write to ``COMMIT`` in the top's node. Because that node is last on
@@ -372,7 +373,8 @@ east-west spine. Column c, counted from the west, holds tile 2c in the north
 row and tile 2c+1 in the south row, which keeps each tile beside the segments
 of its window. The tiles face the spine with their long edge. South-row tiles
 are placed unmirrored and north-row tiles mirrored about the x axis, so the
-pin edge of the one tile layout faces the spine in both rows.
+pin edge of the one tile layout faces the spine in both rows. The channels
+between tiles are 8 um wide, within the limit of 10 um.
 
 The outline is given below in um from the lower-left corner of the die. These
 are first estimates, corrected after the first synthesis.
@@ -436,8 +438,8 @@ the window ports on M3 and M5. Its power pins are on its M6 straps.
 ------------------
 
 Tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
-power. The top's M7 signals are the telemetry bus across the tile rows and
-long spine routes.
+power. The top uses M7 for the telemetry bus across the tile rows, since the
+tiles leave it free.
 
 9.5 Power grid and bumps
 ------------------------
@@ -465,7 +467,7 @@ Placed setup, milestone 1     -44 ps     -44 ps     within 5% of the core period
 Static IR, full load          0.8%       1.6%       section 11.8
 Static IR, shift              1.0%       2.0%       section 11.8
 SLVT cells                    25%        25%        appliance thermal budget
-Hold buffer area              8%         8%         of cell area, kept under
+Hold buffer area              under 8%   under 8%   of cell area
 Utilization                   57%        none       tile aspect 2:1
 Planned cells in the limits   44,000     38,000     twice the estimate, section 11.5
 Shift group share             none       30%        of all scan flops, section 5
@@ -482,10 +484,10 @@ the slow corner.
 11.1 Core clock
 ---------------
 
-The core clock is set by the shortest frame that wastes most of its last
-segment. A 65-byte frame takes five segments, 80 bytes of the 128-byte bus,
-and on the line it takes 85 bytes with 20 bytes of preamble and gap. The FCS,
-removed before the bus, is not counted, which errs on the safe side. The
+The core clock is sized for the 65-byte frame, the shortest legal frame that
+uses a single byte of its last segment. It takes five segments, 80 bytes of the
+128-byte bus, and 85 bytes on the line with 20 bytes of preamble and gap. The
+FCS, removed before the bus, is not counted, which errs on the safe side. The
 arithmetic is as follows.
 
 ======================================  ======================================
@@ -504,7 +506,7 @@ The same count gives the need for any frame length L as 1,171.9 MHz x
 length from 481 bytes, by at most 3.8% (1,168 MHz at 1,505 bytes), because the
 bus at 1.125 GHz moves 1,152 Gb/s of frame bytes. A stream of such long frames
 at the full 1.2 Tb/s line rate is more than the bus can carry. The block has no
-backpressure, so the rate on its input bus is bounded by the sender.
+backpressure, so such traffic must be limited before it reaches the input bus.
 
 11.2 Workload throughput
 ------------------------
@@ -523,22 +525,22 @@ The port budgets are set by the neighbours of the block, and the block keeps
 the rest of the period less the setup uncertainty, as listed below. Budgets are
 from the mean clock arrival at the registers.
 
-===========================  ==========  ============  ============================  ===========================
-Ports                        Clock       Period        Outside                       Inside
-===========================  ==========  ============  ============================  ===========================
-``rx_*``                     core_clk    888.9 ps      400 ps, the aggregator abuts  889 - 400 - 26.7 = 462 ps
-``tx_*``                     core_clk    888.9 ps      445 ps, half the period       889 - 445 - 26.7 = 417 ps
-``telem_in``, ``telem_out``  core_clk    888.9 ps      445 ps each side              417 ps each side
-``ring_*``                   ring_clk    4.000 ns      1.6 ns, 40% of the period     4.000 - 1.6 - 0.12 = 2.28 ns
-``scan_in``, ``scan_out``    shift_clkg  3.333 ns      1.333 ns, 40% of the period   3.333 - 1.333 - 0.1 = 1.9 ns
-``scan_phase``               test_clk    833.3 ps      333 ps, 40% of the period     833 - 333 - 25 = 475 ps
-===========================  ==========  ============  ============================  ===========================
+===========================  ============  ==========  ============================  ============================
+Ports                        Clock         Period      Outside                       Inside
+===========================  ============  ==========  ============================  ============================
+``rx_*``                     core_clk      888.9 ps    400 ps, the aggregator abuts  889 - 400 - 26.7 = 462 ps
+``tx_*``                     core_clk      888.9 ps    445 ps, half the period       889 - 445 - 26.7 = 417 ps
+``telem_in``, ``telem_out``  core_clk      888.9 ps    445 ps each side              417 ps each side
+``ring_*``                   ring_clk      4.000 ns    1.6 ns, 40% of the period     4.000 - 1.6 - 0.12 = 2.28 ns
+``scan_in``, ``scan_out``    shift_clk\ g  3.333 ns    1.333 ns, 40% of the period   3.333 - 1.333 - 0.1 = 1.9 ns
+``scan_phase``               test_clk      833.3 ps    333 ps, 40% of the period     833 - 333 - 25 = 475 ps
+===========================  ============  ==========  ============================  ============================
 
 The input and output buses are registered at the pins with no logic between,
 so the inside share is wire and buffering from the edge to the register
 column. The telemetry bus has its two register stages in the top, which that
-block's budget fixes. Each inside share of 417 ps covers about 110 um of M7
-from the die edge to the fenced registers.
+block's budget fixes. Each inside share of 417 ps covers up to about 110 um of
+M7 between the die edge and the fenced registers.
 
 11.4 Tile ports
 ---------------
@@ -595,14 +597,14 @@ Of the 100 um spine, 80 um is counted for routing, which leaves 10 um beside
 each tile row for the escape of the window pins. The horizontal tracks in
 80 um are listed below.
 
-=====  ======  ===========
-Layer  Pitch   Tracks
-=====  ======  ===========
-M2     7 in 270 nm  2,074
-M4     48 nm   1,667
-M6     64 nm   1,250
-All            4,991
-=====  ======  ===========
+=====  ================  ======
+Layer  Track pitch       Tracks
+=====  ================  ======
+M2     7 in each 270 nm  2,074
+M4     48 nm             1,667
+M6     64 nm             1,250
+All                      4,991
+=====  ================  ======
 
 About 3,500 of these, 70%, are taken as usable, the rest going to the rails and
 pin access of the spine's own cells and to power straps. The worst boundary

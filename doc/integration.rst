@@ -1,0 +1,241 @@
+..
+   ----------------------------------------------------------------------
+   integration.rst
+   Integration notes for the Tufa-HNF hard block
+   ----------------------------------------------------------------------
+
+==========================
+Tufa-HNF integration
+==========================
+
+1. Block
+========
+
+Tufa-HNF is delivered as one hard block, ``tufa_hnf``, which contains eight
+instances ``u_tile0`` to ``u_tile7`` of the hardened tile ``hnf_tile``. The chip
+carries four copies, one for each group of three 400GbE ports. The block is a
+rectangle of about 485 x 220 um (first estimate, Tufa-HNF specification,
+section 9.1), routes signals on M1 to M7 and takes M8 and M9 for power.
+
+The ports, bus rules, registers and resets are specified in Tufa-HNF interface.
+This document gives what the chip team needs beyond that to place, connect,
+time, test and power the block.
+
+2. Views
+========
+
+The views listed below are handed to chip integration. They are built by the
+Makefile from a clean checkout with the installed tools, and ``make signoff``
+rebuilds every level and runs sign-off on it. None has been built yet.
+
+=========================  ================================================  ===============================
+View                       Content                                           Corners or modes
+=========================  ================================================  ===============================
+GDS                        Top and tile layout                               none
+LEF                        Top abstract and tile abstract                    none
+Liberty                    Timing model of the top                           SS 0.63 V 100 C, TT 0.70 V 25 C,
+                                                                             FF 0.77 V 0 C
+Netlist                    Verilog of both levels, for timing and LVS        none
+SPEF                       Extracted parasitics of both levels               SS, TT, FF
+SDC                        Constraints of the top                            func, shift, capture
+Scan chain description     Every chain with its group, scan ports and        shift
+                           flops in order
+IR maps                    Static IR of both levels                          full-load and shift workloads
+=========================  ================================================  ===============================
+
+Sign-off figures (timing, IR, utilization, shift-group shares) come only from
+runs recorded in the runs folder of the repository, and each names its run.
+This document gives no measured figure, because none has been made.
+
+3. Clocks
+=========
+
+The clocks that the chip supplies are listed below. The ring and test clocks
+are asynchronous to the core clock and to each other.
+
+===============  ==========  ===========  ==============================================================
+Port             SDC name    Frequency    Source
+===============  ==========  ===========  ==============================================================
+``clk``          core_clk    1.125 GHz    Chip core clock, the same clock as the aggregator on the
+                                          input bus, the consumer of the output bus and the telemetry
+                                          block on both sides
+``ring_clk``     ring_clk    250 MHz      Register ring clock of the chip's configuration master
+``test_clk``     test_clk    1.2 GHz      Test clock from the chip's scan controller, used only in shift
+===============  ==========  ===========  ==============================================================
+
+The clock pins enter on the south edge at the middle channel and feed a clock
+root in the spine center, where the four group trees of each domain diverge.
+The insertion delay of each clock is given by the Liberty model once it is
+built.
+
+``clk``, ``ring_clk`` and ``test_clk`` must all be stopped low whenever
+``scan_en`` or ``test_mode`` changes. The clock muxes that select between the
+functional clocks and the shift clocks are AO22 gates, and a select change
+while any of those clocks is high gives a short pulse on every flop of the
+group. ``test_mode`` is static during a test.
+
+4. Resets
+=========
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each may be
+asserted alone at any time for any number of cycles. Each is synchronized
+inside the block. What each reset does, and the first access taken after it,
+is given in Tufa-HNF interface, section 7.1.
+
+The configuration is applied by a commit, which needs both domains out of
+reset. A bring-up sequence is as follows.
+
+#. Assert ``rst_n`` and ``ring_rst_n`` with ``clk`` and ``ring_clk`` running.
+#. Release both resets, in either order.
+#. Write the configuration through the ring, starting no earlier than the ring
+   word that the interface names as the first taken after ``ring_rst_n``.
+#. Write ``COMMIT`` and read it until bit 0 (busy) is low. Bit 1 high means
+   the core domain was in reset and nothing was applied.
+#. Send traffic.
+
+After every core reset the active configuration is at its reset values, with
+the rewrite steps disabled, until the next commit. The shadow configuration is
+kept through a core reset, so a single write to ``COMMIT`` after the core reset
+ends restores the configuration. After a ring reset the shadow configuration
+is at its reset values while traffic keeps the active configuration, so it
+must be written again before the next commit.
+
+A core reset removes every packet in the pipeline. A packet whose first beats
+left before the reset therefore ends on the output bus without an end segment,
+and the next output start begins a new packet. The consumer of the output bus
+must take a start inside an open packet as the end of a cut packet.
+
+5. Test
+=======
+
+5.1 Modes
+---------
+
+The modes are set by ``test_mode`` and ``scan_en`` as given in Tufa-HNF
+interface, section 7.2. Capture is at speed on ``clk`` and ``ring_clk``, so the
+chip supplies the capture pulses on those pins. Only the two flops of the
+shift phase counter are outside the scan chains.
+
+5.2 Shift phases and the scan controller
+----------------------------------------
+
+In shift the block divides ``test_clk`` into four shift clocks of 300 MHz, one
+for each group, rising 833 ps apart. Group g holds tiles 2g and 2g+1 and a
+quarter of the top's flops, with 22 scan chains. The package cannot take every
+flop shifting on one edge, which is why the groups are staggered.
+
+``scan_phase`` gives the phase count, registered on ``test_clk``, so that a
+scan controller on ``test_clk`` knows which group shifts next. The pulse of
+group g comes at the rising edge of ``test_clk`` at which the controller
+samples ``scan_phase`` equal to g. The controller launches the ``scan_in`` bits
+of group g at the next rising edge, at which it samples ``scan_phase`` equal to
+g+1, as the interface requires. That gives the bits a full shift period, less
+one test clock cycle, before group g captures them. The controller samples the
+``scan_out`` bits of group g at a rising edge at which it samples
+``scan_phase`` equal to g, which is the edge of the next pulse of group g,
+before they change. Both rules fit the scan port budgets of section 8, which
+are timed to each group's shift clock. The input budget of 1.333 ns after the
+edge of shift clock g includes the 833 ps to the launch edge, which leaves the
+controller 500 ps for its clock-to-output and wiring.
+
+The phase counter is cleared only by edges of ``test_clk`` while ``scan_en`` is
+low. Before the first shift the controller therefore runs ``test_clk`` for at
+least two cycles with ``scan_en`` low, then stops it low, raises ``scan_en``
+and restarts it.
+
+The scan ports of each group, and the port of every chain, are given in
+Tufa-HNF interface, section 7.2. The scan chain description lists the flops
+of each chain in order.
+
+6. Pins
+=======
+
+The pins of the top are placed as listed below (Tufa-HNF specification,
+section 9.3). Spans are first estimates, and the delivered LEF is the final
+reference.
+
+===================  =====================================  ======  ============================  ========
+Interface            Ports                                  Pins    Edge and span                 Layers
+===================  =====================================  ======  ============================  ========
+Input bus            ``rx_*``                               1,080   west, within the spine        M4, M6
+Output bus           ``tx_*``                               1,096   east, within the spine        M4, M6
+Telemetry in         ``telem_in``                           512     north, middle third           M7
+Telemetry out        ``telem_out``                          512     south, middle third           M7
+Clocks and test      ``clk``, ``rst_n``, ``ring_clk``,      7       south, at the middle channel  M5
+                     ``ring_rst_n``, ``test_clk``,
+                     ``test_mode``, ``scan_en``
+Register ring        ``ring_*``                             34      south, west third             M5
+Scan                 ``scan_in``, ``scan_out``,             178     south, west and east thirds   M5
+                     ``scan_phase``
+===================  =====================================  ======  ============================  ========
+
+The input bus aggregator abuts the west edge. The consumer of the output bus
+sits at the east edge, and the telemetry block's bus enters at the north edge
+and leaves at the south edge within the middle third.
+
+7. Power
+========
+
+The block has one supply, VDD, and ground, VSS. It takes power from bumps on a
+50 um grid over the whole block, VDD and VSS alternating, which land on its M9
+straps. The IR maps model each bump as source points on the M9 straps under its
+pad, and the bump positions used are recorded with each IR run. The chip's bump
+array must match them, or the IR maps be rerun.
+
+The block's static IR limit is 3% on each rail at 1.25 times full-load power
+and 3% at shift power, measured from the bumps. It is shared between the tile
+and the top as given in Tufa-HNF specification, section 11.8. Full load is
+back-to-back 66-byte tagged TCP frames at 1.2 Tb/s, every one rewritten. The
+shift workload is random fill on all chains at 300 MHz with the four groups
+staggered. No power figure has been measured yet.
+
+8. Timing budgets
+=================
+
+The port budgets are listed below. Each is the share of the period that lies
+outside the block, from the mean clock arrival at the block's registers.
+
+==============================  ============  ======================  =============
+Ports                           Clock         Outside the block       Modes
+==============================  ============  ======================  =============
+``rx_*``                        core_clk      400 ps input delay      func, capture
+``tx_*``                        core_clk      445 ps output delay     func, capture
+``telem_in``                    core_clk      445 ps input delay      func, capture
+``telem_out``                   core_clk      445 ps output delay     func, capture
+``ring_in_*``, ``ring_out_*``   ring_clk      1.6 ns each side        func, capture
+``scan_in``, ``scan_out``       shift_clk\ g  1.333 ns each side      shift
+``scan_phase``                  test_clk      333 ps output delay     shift
+==============================  ============  ======================  =============
+
+The budgets assume a BUFx2_ASAP7_75t_R driving every input, and a load of
+3 fF on every bus and telemetry output and 5 fF on every other output. Setup
+uncertainty is 3% of each clock period and hold uncertainty 8 ps.
+
+9. Telemetry stages
+===================
+
+The telemetry bus of another block crosses Tufa-HNF from north to south within
+the middle third. The block holds its two register stages, fenced in the middle
+third of the spine, and the bus crosses the tile rows on M7. ``telem_out`` is
+``telem_in`` delayed by exactly two cycles of ``clk``. The stages are not reset
+and are not affected by either reset, so the telemetry bus runs through a
+reset of Tufa-HNF.
+
+The telemetry flops are scan flops. Bits 128g to 128g+127 are in group g. In
+shift and capture ``telem_out`` carries scan data, so the telemetry block must
+not use it in test mode.
+
+10. Not yet delivered
+=====================
+
+No view has been built and no run has been made. The items below are open.
+
+* Every view of section 2.
+* Sign-off of both levels in every mode, and the shift-group and IR figures.
+* The clock insertion delays, the final pin positions and the bump positions
+  used for IR.
+* The throughput and latency of the full-load workload, which the testbench
+  reports.
+
+Each of these comes from a run recorded in the runs folder, and this document
+will cite that run when it exists.
