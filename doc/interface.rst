@@ -302,8 +302,9 @@ Bits       Field       Meaning
 
 The data word carries the write data, and for a read it returns with the read
 value, zero-extended. Write data is cut to the register's width. A write to a
-read-only register returns ERROR and changes nothing. A node that takes a message sets STATUS to the larger of
-the STATUS it received and its own code, listed below. A node 15 message is
+read-only register returns ERROR and changes nothing. A node that takes a
+message sets STATUS to the larger of the STATUS it received and its own code,
+listed below. A node 15 message is
 taken by every tile, so it returns with the worst code of the eight tiles and
 the read value of tile 7. The top's node does not take node 15.
 
@@ -345,7 +346,8 @@ starts a second four-phase handshake, whose core side copies every counter of
 the tiles and the top into its snapshot register on one beat. A snapshot is in
 flight from the cycle in which the top takes the write until its handshake
 completes, and reads of snapshot registers are refused during that time. A read
-that reaches a tile before then returns the previous snapshot. A read of a snapshot
+that reaches a tile before then returns the previous snapshot, so a host reads
+counters after ``SNAPSHOT`` reads back with bit 0 low. A read of a snapshot
 register before the first snapshot after a core reset returns zero.
 
 6.3 Tile registers
@@ -405,7 +407,8 @@ have shadow and active copies like the tiles' configuration.
 Address         Name             Bits   Access  Reset value  Function
 ==============  ===============  =====  ======  ===========  =================================================
 0x000           COMMIT           2      RW      0            Write starts a commit; read: bit 0 busy,
-                                                             bit 1 last commit found the core in reset
+                                                             bit 1 the core was in reset during the
+                                                             last commit
 0x001           SNAPSHOT         2      RW      0            Write starts a snapshot; read as ``COMMIT``
 0x002           MIN_LENGTH       6      RW      60           Shortest frame that is not a runt
 0x003           MAX_LENGTH       14     RW      1518         Longest frame without a length error
