@@ -9,15 +9,40 @@ module hnf_ones_adder (
   output logic [15:0] sum
 );
 
-  logic [16:0] plain;
-  logic [15:0] incremented;
+  logic [15:0] generate_bits [5];
+  logic [15:0] propagate_bits [5];
+  logic        carry_out;
+  logic [15:0] carry_in;
 
-  // Both carry-in cases in parallel
-  // Select by the carry out instead of adding it back, so that the end-
-  // around carry costs one mux level. A sum of exactly 0xFFFF has no carry
-  // out and stays 0xFFFF, so the result is 0x0000 only when a and b are.
-  assign plain       = {1'b0, a} + {1'b0, b};
-  assign incremented = a + b + 16'd1;
-  assign sum         = plain[16] ? incremented : plain[15:0];
+  // Kogge-Stone prefix
+  always_comb begin
+    generate_bits[0]  = a & b;
+    propagate_bits[0] = a ^ b;
+    for (int level = 0; level < 4; level++) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (bit_index >= (1 << level)) begin
+          generate_bits[level+1][bit_index]  = generate_bits[level][bit_index]
+                                             | (propagate_bits[level][bit_index] & generate_bits[level][bit_index - (1 << level)]);
+          propagate_bits[level+1][bit_index] = propagate_bits[level][bit_index] & propagate_bits[level][bit_index - (1 << level)];
+        end else begin
+          generate_bits[level+1][bit_index]  = generate_bits[level][bit_index];
+          propagate_bits[level+1][bit_index] = propagate_bits[level][bit_index];
+        end
+      end
+    end
+  end
+
+  // End-around carry
+  // The carry out enters bit 0 through the group propagate terms, one level
+  // after the prefix. A sum of exactly 0xFFFF has no carry out and stays
+  // 0xFFFF, so the result is 0x0000 only when a and b are.
+  always_comb begin
+    carry_out   = generate_bits[4][15];
+    carry_in[0] = carry_out;
+    for (int bit_index = 1; bit_index < 16; bit_index++) begin
+      carry_in[bit_index] = generate_bits[4][bit_index-1] | (propagate_bits[4][bit_index-1] & carry_out);
+    end
+    sum = propagate_bits[0] ^ carry_in;
+  end
 
 endmodule

@@ -255,7 +255,7 @@ module hnf_tile
   logic [7:0]   ttl_floor;
   logic [11:0]  scrub_mask;
   logic [6:0]   rules;
-  logic [7:0]   count_7;
+  logic [7:0]   count_8;
 
   hnf_tile_registers u_registers (
     .ring_clk           (ring_clk),
@@ -270,7 +270,7 @@ module hnf_tile
     .ring_snapshot_busy (snapshot_busy_4),
     .core_apply         (apply_4),
     .core_snapshot      (snapshot_4),
-    .count_increment    (count_7),
+    .count_increment    (count_8),
     .ring_out_valid     (ring_out_valid),
     .ring_out_data      (ring_out_data),
     .dscp_map           (dscp_map),
@@ -280,11 +280,13 @@ module hnf_tile
   );
 
   // ==================================================================
-  // Parser (stages 1 to 3)
+  // Parser (stages 1 to 4)
   // ==================================================================
-  logic [11:0][7:0]       header_6;
-  logic [15:0]            option_sum_6;
-  logic [15:0]            option_carry_6;
+  logic [9:0][7:0]        header_6;
+  logic [15:0]            fresh_sum_6;
+  logic [15:0]            fresh_carry_6;
+  logic [15:0]            update_sum_6;
+  logic [15:0]            update_carry_6;
   logic [15:0]            tcp_word_6;
   logic [15:0]            tcp_check_6;
   logic                   vlan_6;
@@ -293,29 +295,32 @@ module hnf_tile
   logic [3:0]             lane_live_6;
   logic [3:0]             lane_end_6;
   logic [3:0]             end_empty_6;
-  logic                   drop_7;
-  logic                   slow_7;
-  logic                   rewrite_7;
-  logic                   length_check_7;
-  logic [LENGTH_BITS-1:0] length_7;
+  logic                   rewrite;
+  logic                   drop_8;
+  logic                   slow_8;
+  logic                   length_check_8;
+  logic [LENGTH_BITS-1:0] length_8;
 
   hnf_parser u_parser (
     .clk              (clk),
     .clock_5          (clock_5),
     .clock_6          (clock_6),
     .clock_7          (clock_7),
+    .clock_8          (clock_8),
     .reset_n          (core_reset_n),
     .window_4         (window_4),
     .valid_4          (valid_4),
     .eop_4            (eop_4),
     .empty_4          (empty_4),
     .window_5         (window_5),
-    .start_6          (start_6),
     .runt_6           (runt_6),
+    .start_7          (start_7),
     .rules            (rules[6:4]),
     .header_6         (header_6),
-    .option_sum_6     (option_sum_6),
-    .option_carry_6   (option_carry_6),
+    .fresh_sum_6      (fresh_sum_6),
+    .fresh_carry_6    (fresh_carry_6),
+    .update_sum_6     (update_sum_6),
+    .update_carry_6   (update_carry_6),
     .tcp_word_6       (tcp_word_6),
     .tcp_check_6      (tcp_check_6),
     .vlan_6           (vlan_6),
@@ -324,12 +329,12 @@ module hnf_tile
     .lane_live_6      (lane_live_6),
     .lane_end_6       (lane_end_6),
     .end_empty_6      (end_empty_6),
-    .drop_7           (drop_7),
-    .slow_7           (slow_7),
-    .rewrite_7        (rewrite_7),
-    .length_check_7   (length_check_7),
-    .length_7         (length_7),
-    .count_7          (count_7)
+    .rewrite          (rewrite),
+    .drop_8           (drop_8),
+    .slow_8           (slow_8),
+    .length_check_8   (length_check_8),
+    .length_8         (length_8),
+    .count_8          (count_8)
   );
 
   // ==================================================================
@@ -343,8 +348,10 @@ module hnf_tile
     .clock_8          (clock_8),
     .reset_n          (core_reset_n),
     .header_6         (header_6),
-    .option_sum_6     (option_sum_6),
-    .option_carry_6   (option_carry_6),
+    .fresh_sum_6      (fresh_sum_6),
+    .fresh_carry_6    (fresh_carry_6),
+    .update_sum_6     (update_sum_6),
+    .update_carry_6   (update_carry_6),
     .tcp_word_6       (tcp_word_6),
     .tcp_check_6      (tcp_check_6),
     .vlan_6           (vlan_6),
@@ -353,7 +360,7 @@ module hnf_tile
     .lane_live_6      (lane_live_6),
     .lane_end_6       (lane_end_6),
     .end_empty_6      (end_empty_6),
-    .rewrite_7        (rewrite_7),
+    .rewrite          (rewrite),
     .dscp_map         (dscp_map),
     .ttl_floor        (ttl_floor),
     .scrub_mask       (scrub_mask),
@@ -361,30 +368,6 @@ module hnf_tile
     .window_8         (window_8),
     .rewritten_8      (rewritten_8)
   );
-
-  // ==================================================================
-  // Verdict pipeline (L8)
-  // ==================================================================
-  logic                   drop_8;
-  logic                   slow_8;
-  logic                   length_check_8;
-  logic [LENGTH_BITS-1:0] length_8;
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      drop_8         <= 1'b0;
-      slow_8         <= 1'b0;
-      length_check_8 <= 1'b0;
-    end else begin
-      drop_8         <= drop_7;
-      slow_8         <= slow_7;
-      length_check_8 <= length_check_7;
-    end
-  end
-
-  always_ff @(posedge clock_8) begin
-    length_8 <= length_7;
-  end
 
   // ==================================================================
   // Output registers (L9)

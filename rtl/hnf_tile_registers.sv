@@ -60,8 +60,6 @@ module hnf_tile_registers
   logic [6:0]              rules_shadow;
 
   logic                    active_clk;
-  logic                    snapshot_low_clk;
-  logic                    snapshot_upper_clk;
   logic [2:0]              snapshot_step;
 
   logic [47:0]             count          [TILE_COUNTERS];

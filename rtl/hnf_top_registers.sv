@@ -68,7 +68,6 @@ module hnf_top_registers
 
   logic                    snapshot_request;
   logic                    snapshot_busy;
-  logic                    snapshot_done;
   logic                    snapshot_failed;
   logic                    snapshot_acknowledge;
   logic                    snapshot_error;
@@ -86,8 +85,6 @@ module hnf_top_registers
   logic [2:0]              snapshot_step;
 
   logic                    active_clk;
-  logic                    snapshot_low_clk;
-  logic                    snapshot_upper_clk;
 
   logic [3:0]              count_add      [TOP_COUNTERS];
   logic [47:0]             count          [TOP_COUNTERS];
@@ -207,7 +204,7 @@ module hnf_top_registers
     .error       (snapshot_error),
     .request     (snapshot_request),
     .busy        (snapshot_busy),
-    .done        (snapshot_done),
+    .done        (),
     .failed      (snapshot_failed)
   );
 
