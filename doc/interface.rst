@@ -436,8 +436,8 @@ r    Name                   Counts
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
 synchronized in the top and distributed as a synchronous reset. Either reset
-can be asserted alone, at any time, and must be held low for at least three
-cycles of its clock.
+can be asserted alone, at any time, and must be held low for at least one
+cycle of its clock.
 
 While the core domain is in reset, the input bus is ignored, ``tx_valid`` is
 low, every counter and snapshot register is cleared, and the active
@@ -457,14 +457,19 @@ cycles of ``ring_clk`` after the nodes enter reset, and the nodes stay in reset
 until then, so a commit whose copy is under way finishes before the shadow
 values change.
 
-The first access after each reset is given in the table below. A cycle is
-counted from the first rising edge at which the reset pin is sampled high.
+The first access after each reset is given in the table below. Edges are
+counted from the first rising edge at which the reset pin is sampled high,
+which is edge 1. A ring reset shorter than two cycles is stretched, so its
+first access is counted from the first rising edge at which the pin is sampled
+low instead, whichever comes later.
 
 ==============  ===================================================================
 Reset           First access taken
 ==============  ===================================================================
 ``rst_n``       The input beat sampled at the fourth rising edge of ``clk``
 ``ring_rst_n``  The ring word sampled at the eighth rising edge of ``ring_clk``
+                after release, and no earlier than the tenth edge counted from
+                the first edge that samples the pin low
 ==============  ===================================================================
 
 7.2 Test modes

@@ -1,0 +1,1719 @@
+// ----------------------------------------------------------------------
+// tufa_hnf_tb.sv
+// Self-checking top-level testbench of Tufa-HNF
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tufa_hnf_tb;
+
+  // ------------------------------------------------------------------
+  // Specified figures
+  // ------------------------------------------------------------------
+  localparam int  LATENCY          = 14;
+  localparam int  RING_LATENCY     = 19;
+  localparam int  CORE_FIRST_EDGE  = 4;
+  localparam int  RING_FIRST_EDGE  = 8;
+  localparam int  RING_LOW_EDGE    = 10;
+  localparam int  SEGMENTS         = 8;
+  localparam int  COUNTERS         = 68;
+  localparam int  FRAME_OVERHEAD   = 20;
+
+  // ------------------------------------------------------------------
+  // Bench limits
+  // ------------------------------------------------------------------
+  localparam int  MAX_BEATS        = 1024;
+  localparam int  BANK_BEATS       = 512;
+  localparam int  MAX_WRITES       = 1024;
+  localparam int  LOG_SLOTS        = 64;
+  localparam int  MAX_REPORTS      = 40;
+  localparam int  RESET_SETTLE     = 8;
+  localparam int  RING_SETTLE      = 6;
+  localparam int  POLL_LIMIT       = 200;
+  localparam real WATCHDOG_NS      = 300000.0;
+  localparam real RING_HALF_NS     = 2.0;
+  localparam real RING_PHASE_NS    = 1.37;
+  localparam real TEST_HIGH_NS     = 0.4167;
+  localparam real TEST_LOW_NS      = 0.4166;
+
+  // ------------------------------------------------------------------
+  // Register map
+  // ------------------------------------------------------------------
+  localparam int  TOP_NODE         = 8;
+  localparam int  ALL_TILES        = 15;
+  localparam int  TTL_FLOOR        = 'h040;
+  localparam int  SCRUB_MASK       = 'h041;
+  localparam int  RULES            = 'h042;
+  localparam int  TILE_COUNTER     = 'h080;
+  localparam int  COMMIT           = 'h000;
+  localparam int  SNAPSHOT         = 'h001;
+  localparam int  MIN_LENGTH       = 'h002;
+  localparam int  MAX_LENGTH       = 'h003;
+  localparam int  TOP_COUNTER      = 'h010;
+
+  localparam int  NONE             = 0;
+  localparam int  DONE             = 1;
+  localparam int  REFUSED          = 2;
+  localparam int  ERROR            = 3;
+
+  // ------------------------------------------------------------------
+  // Ports
+  // ------------------------------------------------------------------
+  logic          clk;
+  logic          rst_n;
+  logic          ring_clk;
+  logic          ring_rst_n;
+  logic          test_clk;
+  logic          test_mode;
+  logic          scan_en;
+  logic [1023:0] rx_data;
+  logic [7:0]    rx_valid;
+  logic [7:0]    rx_sop;
+  logic [7:0]    rx_eop;
+  logic [31:0]   rx_empty;
+  logic [1023:0] tx_data;
+  logic [7:0]    tx_valid;
+  logic [7:0]    tx_sop;
+  logic [7:0]    tx_eop;
+  logic [31:0]   tx_empty;
+  logic [7:0]    tx_slow;
+  logic [7:0]    tx_error;
+  logic [511:0]  telem_in;
+  logic [511:0]  telem_out;
+  logic          ring_in_valid;
+  logic [15:0]   ring_in_data;
+  logic          ring_out_valid;
+  logic [15:0]   ring_out_data;
+  logic [87:0]   scan_in;
+  logic [87:0]   scan_out;
+  logic [1:0]    scan_phase;
+
+  tufa_hnf dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .rx_sop         (rx_sop),
+    .rx_eop         (rx_eop),
+    .rx_empty       (rx_empty),
+    .tx_data        (tx_data),
+    .tx_valid       (tx_valid),
+    .tx_sop         (tx_sop),
+    .tx_eop         (tx_eop),
+    .tx_empty       (tx_empty),
+    .tx_slow        (tx_slow),
+    .tx_error       (tx_error),
+    .telem_in       (telem_in),
+    .telem_out      (telem_out),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_phase     (scan_phase)
+  );
+
+  // ------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------
+  int    errors = 0;
+  string test_name = "";
+  string case_name = "";
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_REPORTS)
+      $display("MISMATCH [%s] %s", test_name, message);
+    else if (errors == MAX_REPORTS + 1)
+      $display("MISMATCH [%s] further mismatches are counted but not printed", test_name);
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches in run %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic abort_run(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  function automatic string status_name(int status);
+    case (status)
+      NONE:    return "NONE";
+      DONE:    return "DONE";
+      REFUSED: return "REFUSED";
+      ERROR:   return "ERROR";
+      default: return "missing";
+    endcase
+  endfunction
+
+  function automatic logic [1023:0] random_bits_1024();
+    logic [1023:0] value;
+    for (int word = 0; word < 32; word++)
+      value[32*word +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic logic [511:0] random_bits_512();
+    logic [511:0] value;
+    for (int word = 0; word < 16; word++)
+      value[32*word +: 32] = $urandom;
+    return value;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+  real period_ns;
+  real clock_high_ns;
+  real clock_low_ns;
+  bit  clk_run  = 1'b1;
+  bit  ring_run = 1'b1;
+  bit  test_run = 1'b0;
+
+  initial begin : core_clock
+    int period_ps;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    period_ps = int'(period_ns * 1000.0);
+    clock_high_ns = (period_ps / 2) / 1000.0;
+    clock_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(clock_low_ns);
+      if (clk_run)
+        clk = 1'b1;
+      #(clock_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    ring_clk = 1'b0;
+    #(RING_PHASE_NS);
+    forever begin
+      if (ring_run)
+        ring_clk = 1'b1;
+      #(RING_HALF_NS);
+      ring_clk = 1'b0;
+      #(RING_HALF_NS);
+    end
+  end
+
+  initial begin : test_clock
+    test_clk = 1'b0;
+    forever begin
+      #(TEST_LOW_NS);
+      if (test_run)
+        test_clk = 1'b1;
+      #(TEST_HIGH_NS);
+      test_clk = 1'b0;
+    end
+  end
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    abort_run($sformatf("watchdog: run did not finish within %0.0f ns", WATCHDOG_NS));
+  end
+
+  // ------------------------------------------------------------------
+  // Case memories
+  // ------------------------------------------------------------------
+  string         case_dir = "tests/cases/";
+  logic [1079:0] rx_mem    [MAX_BEATS];
+  logic [1095:0] exp_a_mem [MAX_BEATS];
+  logic [1095:0] exp_b_mem [MAX_BEATS];
+  logic [31:0]   cfg_words [MAX_WRITES];
+  logic [47:0]   cnt_words [COUNTERS];
+  logic [31:0]   cfg_a[$];
+  logic [31:0]   cfg_b[$];
+  logic [47:0]   cnt_a [COUNTERS];
+  logic [47:0]   cnt_b [COUNTERS];
+  int            case_beats = 0;
+  int            case_base = 0;
+  bit            dual = 1'b0;
+
+  function automatic int read_number(string path);
+    int file;
+    int value;
+    int code;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    code = $fscanf(file, "%d", value);
+    $fclose(file);
+    return (code == 1) ? value : -1;
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return 1'b0;
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  // Loads the stimulus with the first expectation, or the second expectation alone,
+  // into bank 0 or 1 so that a case can start while the last beats of another leave
+  task automatic load_case(string name, bit second, int bank = 0);
+    string prefix;
+    int    beats;
+    int    base;
+    prefix = {case_dir, name};
+    base = bank * BANK_BEATS;
+    beats = read_number({prefix, ".len"});
+    if (beats <= 0 || beats > BANK_BEATS)
+      abort_run($sformatf("case %s: cannot read %s.len (got %0d)", name, prefix, beats));
+    foreach (cfg_words[index])
+      cfg_words[index] = '1;
+    foreach (cnt_words[index])
+      cnt_words[index] = '1;
+    if (!file_exists({prefix, ".rx.hex"}) || !file_exists({prefix, ".tx.hex"}) ||
+        !file_exists({prefix, ".cfg.hex"}) || !file_exists({prefix, ".cnt.hex"}))
+      abort_run($sformatf("case %s: a vector file is missing under %s", name, case_dir));
+    if (!second) begin
+      $readmemh({prefix, ".rx.hex"}, rx_mem, base, base + beats - 1);
+      $readmemh({prefix, ".tx.hex"}, exp_a_mem, base, base + beats - 1);
+      case_beats = beats;
+      case_base = base;
+      case_name = name;
+      dual = 1'b0;
+    end else begin
+      if (beats != case_beats)
+        abort_run($sformatf("case %s: %0d beats, first expectation has %0d", name, beats, case_beats));
+      $readmemh({prefix, ".tx.hex"}, exp_b_mem, base, base + beats - 1);
+      dual = 1'b1;
+    end
+    $readmemh({prefix, ".cfg.hex"}, cfg_words);
+    $readmemh({prefix, ".cnt.hex"}, cnt_words);
+    if (!second)
+      cfg_a.delete();
+    else
+      cfg_b.delete();
+    for (int index = 0; index < MAX_WRITES && cfg_words[index] != '1; index++) begin
+      if (!second)
+        cfg_a.push_back(cfg_words[index]);
+      else
+        cfg_b.push_back(cfg_words[index]);
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (cnt_words[index] == '1)
+        abort_run($sformatf("case %s: counter file has fewer than %0d lines", name, COUNTERS));
+      if (!second)
+        cnt_a[index] = cnt_words[index];
+      else
+        cnt_b[index] = cnt_words[index];
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core side: telemetry, output checks and input drive on every falling clk edge
+  // ------------------------------------------------------------------
+  event         core_tick;
+
+  // Telemetry
+  logic [511:0] telem_history [4];
+  int           telem_count = 0;
+  bit           telem_on = 1'b1;
+
+  // Player
+  bit           play_on = 1'b0;
+  int           play_line = 0;
+  int           play_loop = 0;
+  int           loop_from = 0;
+  bit           loop_forever = 1'b0;
+  bit           stop_request = 1'b0;
+  bit           play_schedule = 1'b1;
+  int           junk_beats = 0;
+
+  // Drive log, one slot per cycle
+  longint       log_cycle [LOG_SLOTS];
+  int           log_line  [LOG_SLOTS];
+  int           log_loop  [LOG_SLOTS];
+  bit           log_used  [LOG_SLOTS] = '{default: 1'b0};
+
+  // Output comparison
+  bit           out_check = 1'b0;
+  int           latency = LATENCY;
+  bit           latency_armed = 1'b1;
+  longint       first_drive = -1;
+  longint       core_reset_at = -1;
+  bit           after_reset_seen = 1'b0;
+  int           expected_offset = 0;
+
+  // Frames seen at the output
+  longint       frames_out = 0;
+  longint       bytes_out = 0;
+  int           frame_bytes = 0;
+  longint       first_out_cycle = -1;
+  longint       last_out_cycle = 0;
+
+  // Configuration labels of frames, dual cases
+  bit           label_open = 1'b0;
+  bit           label_a = 1'b0;
+  bit           label_b = 1'b0;
+  bit           label_bad = 1'b0;
+  int           label_line = 0;
+  int           label_loop = 0;
+  int           label_segment = 0;
+  int           frame_line    [$];
+  int           frame_loop    [$];
+  int           frame_segment [$];
+  int           frame_label   [$];
+
+  function automatic string beat_text(int line, int loop, int segment);
+    if (loop > 0)
+      return $sformatf("case %s beat %0d (pass %0d) segment %0d, cycle %0d: ", case_name, line % BANK_BEATS, loop,
+                       segment, cycle);
+    return $sformatf("case %s beat %0d segment %0d, cycle %0d: ", case_name, line % BANK_BEATS, segment, cycle);
+  endfunction
+
+  function automatic string segment_diff(logic [1095:0] expected, int segment, int offset);
+    string        text;
+    logic [127:0] expected_data;
+    logic [127:0] got_data;
+    bit           start;
+    bit           stop;
+    int           empty;
+    int           bytes;
+    int           count;
+    text = "";
+    expected_data = expected[128*segment +: 128];
+    got_data = tx_data[128*segment +: 128];
+    start = expected[1032 + segment];
+    stop = expected[1040 + segment];
+    empty = int'(expected[1048 + 4*segment +: 4]);
+    if (tx_sop[segment] != start)
+      return $sformatf("tx_sop expected %0d got %0d", start, tx_sop[segment]);
+    if (tx_eop[segment] != stop)
+      return $sformatf("tx_eop expected %0d got %0d", stop, tx_eop[segment]);
+    if (stop && int'(tx_empty[4*segment +: 4]) != empty)
+      return $sformatf("tx_empty expected %0d got %0d", empty, tx_empty[4*segment +: 4]);
+    if (start && tx_slow[segment] != expected[1080 + segment])
+      return $sformatf("tx_slow expected %0d got %0d", expected[1080 + segment], tx_slow[segment]);
+    if (stop && tx_error[segment] != expected[1088 + segment])
+      return $sformatf("tx_error expected %0d got %0d", expected[1088 + segment], tx_error[segment]);
+    bytes = stop ? 16 - empty : 16;
+    count = 0;
+    for (int lane = 0; lane < bytes; lane++) begin
+      if (got_data[8*lane +: 8] != expected_data[8*lane +: 8]) begin
+        if (count < 4)
+          text = {text, $sformatf(" byte %0d (frame byte %0d) expected %02x got %02x",
+                                  lane, offset + lane, expected_data[8*lane +: 8], got_data[8*lane +: 8])};
+        count++;
+      end
+    end
+    if (count > 0)
+      return $sformatf("tx_data, %0d bytes differ:%s", count, text);
+    return "";
+  endfunction
+
+  function automatic void close_label();
+    if (!label_open)
+      return;
+    if (!label_bad && !label_a && !label_b)
+      fail($sformatf("case %s frame from beat %0d segment %0d: segments follow different configurations",
+                     case_name, label_line, label_segment));
+    frame_line.push_back(label_line);
+    frame_loop.push_back(label_loop);
+    frame_segment.push_back(label_segment);
+    frame_label.push_back(label_bad ? 3 : (label_a && label_b) ? 0 : label_a ? 1 : 2);
+    label_open = 1'b0;
+  endfunction
+
+  function automatic void compare_beat(int line, int loop, bit tolerant);
+    logic [1095:0] first;
+    logic [1095:0] second;
+    string         diff_first;
+    string         diff_second;
+    first = exp_a_mem[line];
+    second = dual ? exp_b_mem[line] : first;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (!first[1024 + segment]) begin
+        if (tx_valid[segment])
+          fail({beat_text(line, loop, segment), "tx_valid expected 0 got 1"});
+        continue;
+      end
+      if (first[1032 + segment])
+        expected_offset = 0;
+      if (!tx_valid[segment]) begin
+        if (!tolerant)
+          fail({beat_text(line, loop, segment), "tx_valid expected 1 got 0"});
+        expected_offset += 16;
+        continue;
+      end
+      diff_first = segment_diff(first, segment, expected_offset);
+      if (!dual) begin
+        if (diff_first != "")
+          fail({beat_text(line, loop, segment), diff_first});
+      end else begin
+        diff_second = segment_diff(second, segment, expected_offset);
+        if (first[1032 + segment]) begin
+          close_label();
+          label_open = 1'b1;
+          label_a = 1'b1;
+          label_b = 1'b1;
+          label_bad = 1'b0;
+          label_line = line;
+          label_loop = loop;
+          label_segment = segment;
+        end
+        if (diff_first != "" && diff_second != "") begin
+          fail({beat_text(line, loop, segment), "matches neither configuration; against the first ",
+                diff_first, "; against the second ", diff_second});
+          label_bad = 1'b1;
+        end
+        if (diff_first != "")
+          label_a = 1'b0;
+        if (diff_second != "")
+          label_b = 1'b0;
+        if (first[1040 + segment])
+          close_label();
+      end
+      expected_offset += 16;
+    end
+  endfunction
+
+  function automatic void count_output();
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (!tx_valid[segment])
+        continue;
+      if (tx_sop[segment])
+        frame_bytes = 0;
+      frame_bytes += tx_eop[segment] ? 16 - int'(tx_empty[4*segment +: 4]) : 16;
+      if (tx_eop[segment]) begin
+        frames_out++;
+        bytes_out += frame_bytes;
+      end
+    end
+    if (tx_valid != 0) begin
+      if (first_out_cycle < 0)
+        first_out_cycle = cycle;
+      last_out_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void check_outputs();
+    longint drive;
+    int     slot;
+    bit     found;
+    bit     tolerant;
+    if (!out_check)
+      return;
+    count_output();
+
+    // Latency from the first beat that has output
+    if (latency_armed) begin
+      if (first_drive >= 0 && tx_valid != 0) begin
+        latency = int'(cycle - first_drive);
+        latency_armed = 1'b0;
+        if (latency != LATENCY)
+          fail($sformatf("latency %0d cycles from the first beat to its output, specified %0d in section 2.3; comparing at %0d",
+                         latency, LATENCY, latency));
+      end else if (first_drive >= 0 && cycle - first_drive > 3 * LATENCY) begin
+        fail($sformatf("no output within %0d cycles of the first beat of case %s", 3 * LATENCY, case_name));
+        latency_armed = 1'b0;
+      end else begin
+        if (first_drive < 0 && tx_valid != 0)
+          fail($sformatf("cycle %0d: tx_valid 0x%02x before any beat was sent", cycle, tx_valid));
+        return;
+      end
+    end
+
+    // Expected beat
+    drive = cycle - latency;
+    slot = int'((drive + LOG_SLOTS) % LOG_SLOTS);
+    found = drive > 0 && log_used[slot] && log_cycle[slot] == drive;
+    tolerant = 1'b0;
+    if (found && core_reset_at >= 0 && drive <= core_reset_at && cycle >= core_reset_at + 2) begin
+      if (cycle <= core_reset_at + RESET_SETTLE)
+        tolerant = 1'b1;
+      else
+        found = 1'b0;
+    end
+
+    // No spliced frame after a core reset
+    if (core_reset_at >= 0 && cycle > core_reset_at + RESET_SETTLE && !after_reset_seen && tx_valid != 0) begin
+      after_reset_seen = 1'b1;
+      if (!tx_valid[0] || !tx_sop[0])
+        fail($sformatf("cycle %0d: first output after the core reset is not a frame start (tx_valid 0x%02x tx_sop 0x%02x)",
+                       cycle, tx_valid, tx_sop));
+    end
+
+    if (found)
+      compare_beat(log_line[slot], log_loop[slot], tolerant);
+    else if (tx_valid != 0)
+      fail($sformatf("cycle %0d: tx_valid 0x%02x tx_sop 0x%02x where no output is expected%s",
+                     cycle, tx_valid, tx_sop,
+                     (core_reset_at >= 0 && cycle > core_reset_at) ? " (core reset)" : ""));
+  endfunction
+
+  function automatic void check_telemetry();
+    logic [511:0] sent;
+    int           word;
+    sent = telem_history[(cycle + 2) % 4];
+    if (telem_on && telem_count >= 2 && telem_out != sent) begin
+      word = 0;
+      while (telem_out[32*word +: 32] == sent[32*word +: 32])
+        word++;
+      fail($sformatf("cycle %0d: telem_out differs from telem_in of two cycles before, bits %0d:%0d expected %08x got %08x",
+                     cycle, 32 * word + 31, 32 * word, sent[32*word +: 32], telem_out[32*word +: 32]));
+    end
+    telem_in = random_bits_512();
+    telem_history[cycle % 4] = telem_in;
+    telem_count++;
+  endfunction
+
+  function automatic void drive_idle();
+    rx_data = random_bits_1024();
+    rx_valid = 8'h00;
+    rx_sop = 8'h00;
+    rx_eop = 8'h00;
+    rx_empty = $urandom;
+  endfunction
+
+  function automatic void drive_inputs();
+    int            slot;
+    logic [1079:0] beat;
+    slot = int'(cycle % LOG_SLOTS);
+    log_used[slot] = 1'b0;
+    log_cycle[slot] = cycle;
+    if (junk_beats > 0) begin
+      // An open packet that would swallow the next beats if it were taken
+      rx_data = random_bits_1024();
+      rx_valid = 8'hFF;
+      rx_sop = 8'h01;
+      rx_eop = 8'h00;
+      rx_empty = $urandom;
+      junk_beats--;
+    end else if (play_on) begin
+      beat = rx_mem[play_line];
+      rx_data = beat[1023:0];
+      rx_valid = beat[1031:1024];
+      rx_sop = beat[1039:1032];
+      rx_eop = beat[1047:1040];
+      rx_empty = beat[1079:1048];
+      if (play_schedule) begin
+        log_used[slot] = 1'b1;
+        log_line[slot] = play_line;
+        log_loop[slot] = play_loop;
+        if (first_drive < 0 && exp_a_mem[play_line][1031:1024] != 0)
+          first_drive = cycle;
+      end
+      play_line++;
+      if (play_line >= case_base + case_beats) begin
+        if (loop_forever && !stop_request) begin
+          play_line = loop_from;
+          play_loop++;
+        end else begin
+          play_on = 1'b0;
+        end
+      end
+    end else begin
+      drive_idle();
+    end
+  endfunction
+
+  always @(negedge clk) begin : core_side
+    cycle = cycle + 1;
+    check_telemetry();
+    check_outputs();
+    drive_inputs();
+    -> core_tick;
+  end
+
+  // ------------------------------------------------------------------
+  // Ring side: ring words in and out on every falling ring_clk edge
+  // ------------------------------------------------------------------
+  // Send entries are {lost, valid, word}; lost words are not expected back
+  event        ring_tick;
+  longint      ring_cycle = 0;
+  logic [17:0] ring_send_q [$];
+  logic [15:0] ring_recv_q [$];
+  longint      ring_flight_q [$];
+  bit          ring_discard = 1'b1;
+  bit          ring_untracked = 1'b0;
+  longint      quiet_from = -1;
+  longint      quiet_to = -1;
+  int          ring_latency = -1;
+  bit          ring_trace = 1'b0;
+
+  always @(negedge ring_clk) begin : ring_side
+    logic [17:0] entry;
+    longint      taken;
+    ring_cycle = ring_cycle + 1;
+    if (ring_trace && (ring_out_valid || ring_in_valid))
+      $display("RING %0d out %0d %04x in %0d %04x rst %0d", ring_cycle, ring_out_valid, ring_out_data,
+               ring_in_valid, ring_in_data, ring_rst_n);
+    if (ring_out_valid) begin
+      if (ring_cycle >= quiet_from && ring_cycle <= quiet_to) begin
+        fail($sformatf("ring cycle %0d: ring_out_valid high during ring reset (word %04x)", ring_cycle, ring_out_data));
+      end else if (ring_untracked) begin
+        ring_recv_q.push_back(ring_out_data);
+      end else if (!ring_discard) begin
+        ring_recv_q.push_back(ring_out_data);
+        if (ring_flight_q.size() == 0) begin
+          fail($sformatf("ring cycle %0d: word %04x left the ring with no word in flight", ring_cycle, ring_out_data));
+        end else begin
+          taken = ring_cycle - ring_flight_q.pop_front();
+          if (ring_latency < 0) begin
+            ring_latency = int'(taken);
+            if (ring_latency != RING_LATENCY)
+              fail($sformatf("ring latency %0d cycles from ring_in to ring_out, specified %0d in section 6.1",
+                             ring_latency, RING_LATENCY));
+          end else if (taken != ring_latency) begin
+            fail($sformatf("ring cycle %0d: ring latency %0d cycles, earlier %0d", ring_cycle, taken, ring_latency));
+          end
+        end
+      end
+    end
+    if (ring_send_q.size() > 0) begin
+      entry = ring_send_q.pop_front();
+      ring_in_valid = entry[16];
+      ring_in_data = entry[15:0];
+      if (entry[16] && !entry[17])
+        ring_flight_q.push_back(ring_cycle);
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = $urandom;
+    end
+    -> ring_tick;
+  end
+
+  // ------------------------------------------------------------------
+  // Ring messages
+  // ------------------------------------------------------------------
+  typedef struct {
+    int node;
+    bit write;
+    int address;
+    int data;
+  } message_t;
+
+  function automatic message_t message(int node, bit write, int address, int data);
+    message_t item;
+    item.node = node;
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    return item;
+  endfunction
+
+  function automatic logic [15:0] header_word(message_t item);
+    return {2'b00, item.node[3:0], item.write, item.address[8:0]};
+  endfunction
+
+  function automatic string message_text(message_t item);
+    return $sformatf("%s node %0d address 0x%03x", item.write ? "write" : "read", item.node, item.address);
+  endfunction
+
+  task automatic ring_exchange(input logic [17:0] words [$], output logic [15:0] got [$]);
+    int     expected;
+    longint deadline;
+    expected = 0;
+    if (ring_recv_q.size() != 0) begin
+      fail($sformatf("ring: %0d stray words returned before ring cycle %0d", ring_recv_q.size(), ring_cycle));
+      ring_recv_q.delete();
+    end
+    foreach (words[index]) begin
+      ring_send_q.push_back(words[index]);
+      if (words[index][16] && !words[index][17])
+        expected++;
+    end
+    deadline = ring_cycle + words.size() + 80;
+    while (ring_recv_q.size() < expected && ring_cycle < deadline)
+      @(ring_tick);
+    repeat (2)
+      @(ring_tick);
+    got = ring_recv_q;
+    ring_recv_q.delete();
+    if (got.size() != expected)
+      fail($sformatf("ring: %0d words returned for %0d sent, ring cycle %0d", got.size(), expected, ring_cycle));
+  endtask
+
+  // Sends messages back to back and returns status and data word of each
+  task automatic ring_messages(input message_t items [$], output int status [$], output int value [$]);
+    logic [17:0] words [$];
+    logic [15:0] got [$];
+    logic [15:0] header;
+    logic [15:0] sent;
+    foreach (items[index]) begin
+      words.push_back({2'b01, header_word(items[index])});
+      words.push_back({2'b01, items[index].data[15:0]});
+    end
+    ring_exchange(words, got);
+    status.delete();
+    value.delete();
+    foreach (items[index]) begin
+      if (2 * index + 1 >= got.size()) begin
+        status.push_back(-1);
+        value.push_back(-1);
+        continue;
+      end
+      header = got[2*index];
+      sent = header_word(items[index]);
+      status.push_back(int'(header[15:14]));
+      value.push_back(int'(got[2*index + 1]));
+      if (header[13:0] != sent[13:0])
+        fail($sformatf("ring %s: header returned as %04x", message_text(items[index]), header));
+      if ((items[index].write || header[15:14] == NONE) && got[2*index + 1] != items[index].data[15:0])
+        fail($sformatf("ring %s: data word %04x returned as %04x", message_text(items[index]),
+                       items[index].data[15:0], got[2*index + 1]));
+    end
+  endtask
+
+  task automatic ring_write(int node, int address, int data, int expect_status);
+    message_t items [$];
+    int       status [$];
+    int       value [$];
+    items.push_back(message(node, 1'b1, address, data));
+    ring_messages(items, status, value);
+    if (status[0] != expect_status)
+      fail($sformatf("ring %s data %04x: status %s, expected %s", message_text(items[0]), data,
+                     status_name(status[0]), status_name(expect_status)));
+  endtask
+
+  task automatic ring_read(int node, int address, int expect_status, output int data);
+    message_t items [$];
+    int       status [$];
+    int       value [$];
+    items.push_back(message(node, 1'b0, address, 16'h0000));
+    ring_messages(items, status, value);
+    data = value[0];
+    if (status[0] != expect_status)
+      fail($sformatf("ring %s: status %s, expected %s", message_text(items[0]),
+                     status_name(status[0]), status_name(expect_status)));
+  endtask
+
+  task automatic ring_check(int node, int address, int expect_value, string what);
+    int data;
+    ring_read(node, address, DONE, data);
+    if (data != expect_value)
+      fail($sformatf("ring read node %0d address 0x%03x (%s): value %04x, expected %04x",
+                     node, address, what, data, expect_value));
+  endtask
+
+  task automatic poll_idle(int address, output int data);
+    int polls;
+    polls = 0;
+    do begin
+      ring_read(TOP_NODE, address, DONE, data);
+      polls++;
+    end while (data[0] && polls < POLL_LIMIT);
+    if (data[0])
+      fail($sformatf("ring: %s still busy after %0d reads", address == COMMIT ? "COMMIT" : "SNAPSHOT", polls));
+  endtask
+
+  // Writes a configuration, commits it right behind the last write and waits for the commit
+  task automatic load_config(logic [31:0] writes [$], bit expect_core_reset);
+    message_t items [$];
+    int       status [$];
+    int       value [$];
+    int       data;
+    foreach (writes[index])
+      items.push_back(message(int'(writes[index][31:28]), 1'b1, int'(writes[index][24:16]), int'(writes[index][15:0])));
+    items.push_back(message(TOP_NODE, 1'b1, COMMIT, 16'h0001));
+    ring_messages(items, status, value);
+    foreach (items[index])
+      if (status[index] != DONE)
+        fail($sformatf("configuration %s data %04x: status %s, expected DONE", message_text(items[index]),
+                       items[index].data, status_name(status[index])));
+    poll_idle(COMMIT, data);
+    if (data[1] != expect_core_reset)
+      fail($sformatf("COMMIT reads %04x after the commit, bit 1 expected %0d", data, expect_core_reset));
+  endtask
+
+  task automatic write_config(logic [31:0] writes [$]);
+    message_t items [$];
+    int       status [$];
+    int       value [$];
+    foreach (writes[index])
+      items.push_back(message(int'(writes[index][31:28]), 1'b1, int'(writes[index][24:16]), int'(writes[index][15:0])));
+    ring_messages(items, status, value);
+    foreach (items[index])
+      if (status[index] != DONE)
+        fail($sformatf("configuration %s data %04x: status %s, expected DONE", message_text(items[index]),
+                       items[index].data, status_name(status[index])));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register values
+  // ------------------------------------------------------------------
+  function automatic int register_mask(int node, int address);
+    if (node == TOP_NODE)
+      return (address == MIN_LENGTH) ? 'h3F : (address == MAX_LENGTH) ? 'h3FFF : 'hFFFF;
+    if (address < 'h040)
+      return 'h3F;
+    case (address)
+      TTL_FLOOR:  return 'hFF;
+      SCRUB_MASK: return 'hFFF;
+      RULES:      return 'h7F;
+      default:    return 'hFFFF;
+    endcase
+  endfunction
+
+  function automatic int reset_value(int node, int address);
+    if (node == TOP_NODE)
+      return (address == MIN_LENGTH) ? 60 : (address == MAX_LENGTH) ? 1518 : 0;
+    if (address < 'h040)
+      return address;
+    return (address == RULES) ? 'h70 : 0;
+  endfunction
+
+  // Reads back every register of a write list; broadcast writes are read from tiles 0 and 7
+  task automatic check_registers(logic [31:0] writes [$], bit reset_values, string what);
+    message_t items [$];
+    int       expect_value [$];
+    int       status [$];
+    int       value [$];
+    int       node;
+    int       address;
+    int       data;
+    foreach (writes[index]) begin
+      node = int'(writes[index][31:28]);
+      address = int'(writes[index][24:16]);
+      data = int'(writes[index][15:0]);
+      for (int tile = 0; tile < 8; tile += 7) begin
+        if (node == ALL_TILES || tile == 0) begin
+          items.push_back(message(node == ALL_TILES ? tile : node, 1'b0, address, 0));
+          expect_value.push_back(reset_values ? reset_value(node, address) : (data & register_mask(node, address)));
+        end
+      end
+    end
+
+    // Later writes win
+    for (int index = 0; index < items.size(); index++)
+      for (int later = index + 1; later < items.size(); later++)
+        if (items[later].node == items[index].node && items[later].address == items[index].address)
+          expect_value[index] = expect_value[later];
+    ring_messages(items, status, value);
+    foreach (items[index])
+      if (status[index] != DONE || value[index] != expect_value[index])
+        fail($sformatf("%s: %s reads %04x status %s, expected %04x DONE", what, message_text(items[index]),
+                       value[index], status_name(status[index]), expect_value[index]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Counters
+  // ------------------------------------------------------------------
+  function automatic string counter_name(int index);
+    string tile_names [8];
+    string top_names [4];
+    tile_names = '{"BAD_VERSION", "BAD_IHL", "BAD_LENGTH", "BAD_CHECKSUM",
+                   "TINY_FRAGMENT", "OVERLAP_FRAGMENT", "SYN_FIN", "SLOW_PATH"};
+    top_names = '{"RUNTS", "LENGTH_ERRORS", "PROTOCOL_ERRORS", "DISCARDED_SEGMENTS"};
+    if (index < 64)
+      return $sformatf("tile %0d %s", index / 8, tile_names[index % 8]);
+    return $sformatf("top %s", top_names[index - 64]);
+  endfunction
+
+  function automatic message_t counter_message(int index, int word);
+    if (index < 64)
+      return message(index / 8, 1'b0, TILE_COUNTER + 4 * (index % 8) + word, 0);
+    return message(TOP_NODE, 1'b0, TOP_COUNTER + 4 * (index - 64) + word, 0);
+  endfunction
+
+  task automatic snapshot();
+    int data;
+    ring_write(TOP_NODE, SNAPSHOT, 16'h0001, DONE);
+    poll_idle(SNAPSHOT, data);
+  endtask
+
+  // Reads every snapshot register
+  task automatic read_counters(string what, output logic [47:0] got [COUNTERS]);
+    message_t items [$];
+    int       status [$];
+    int       value [$];
+    for (int counter = 0; counter < COUNTERS; counter++)
+      for (int word = 0; word < 3; word++)
+        items.push_back(counter_message(counter, word));
+    ring_messages(items, status, value);
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      got[counter] = '0;
+      for (int word = 0; word < 3; word++) begin
+        if (status[3*counter + word] != DONE)
+          fail($sformatf("%s: counter %s word %0d status %s", what, counter_name(counter), word,
+                         status_name(status[3*counter + word])));
+        got[counter][16*word +: 16] = value[3*counter + word][15:0];
+      end
+    end
+  endtask
+
+  // Takes a snapshot and compares every counter
+  task automatic check_counters(logic [47:0] expected [COUNTERS], string what);
+    logic [47:0] got [COUNTERS];
+    snapshot();
+    read_counters(what, got);
+    for (int counter = 0; counter < COUNTERS; counter++)
+      if (got[counter] != expected[counter])
+        fail($sformatf("%s: counter %s is %0d, expected %0d", what, counter_name(counter), got[counter],
+                       expected[counter]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets and traffic
+  // ------------------------------------------------------------------
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(core_tick);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count)
+      @(ring_tick);
+  endtask
+
+  task automatic reset_all();
+    @(ring_tick);
+    ring_rst_n = 1'b0;
+    ring_discard = 1'b1;
+    @(core_tick);
+    rst_n = 1'b0;
+    wait_ring_cycles(10);
+    ring_rst_n = 1'b1;
+    @(core_tick);
+    rst_n = 1'b1;
+    core_reset_at = -1;
+    wait_ring_cycles(RING_FIRST_EDGE + 2);
+    ring_send_q.delete();
+    ring_recv_q.delete();
+    ring_flight_q.delete();
+    ring_discard = 1'b0;
+    out_check = 1'b1;
+  endtask
+
+  task automatic start_play(int from, bit forever_loop);
+    @(core_tick);
+    play_line = case_base;
+    play_loop = 0;
+    loop_from = case_base + from;
+    loop_forever = forever_loop;
+    stop_request = 1'b0;
+    play_schedule = 1'b1;
+    play_on = 1'b1;
+  endtask
+
+  task automatic finish_play();
+    stop_request = 1'b1;
+    while (play_on)
+      @(core_tick);
+    wait_cycles(latency + 4);
+    close_label();
+  endtask
+
+  task automatic run_case(string name);
+    load_case(name, 1'b0);
+    load_config(cfg_a, 1'b0);
+    start_play(0, 1'b0);
+    finish_play();
+    check_counters(cnt_a, {"case ", name});
+  endtask
+
+  // Configuration labels: frames of one beat agree, and the label changes count commits
+  task automatic check_labels(int expect_changes, bit at_most);
+    int changes;
+    int last_label;
+    int last_line;
+    int last_loop;
+    int last_segment;
+    int labelled;
+    changes = 0;
+    last_label = 0;
+    labelled = 0;
+    foreach (frame_label[index]) begin
+      if (frame_label[index] == 0 || frame_label[index] == 3)
+        continue;
+      labelled++;
+      if (last_label == 0 && frame_label[index] != 1)
+        fail($sformatf("case %s beat %0d segment %0d: first frame follows the second configuration",
+                       case_name, frame_line[index], frame_segment[index]));
+      if (last_label != 0 && frame_label[index] != last_label) begin
+        if (frame_line[index] == last_line && frame_loop[index] == last_loop)
+          fail($sformatf("case %s beat %0d (pass %0d): segment %0d follows configuration %0d, segment %0d configuration %0d; commit not on one beat",
+                         case_name, last_line, last_loop, last_segment, last_label, frame_segment[index], frame_label[index]));
+        changes++;
+        $display("NOTE [%s] configuration %0d from beat %0d pass %0d segment %0d (previous frame beat %0d segment %0d)",
+                 test_name, frame_label[index], frame_line[index], frame_loop[index], frame_segment[index],
+                 last_line, last_segment);
+      end
+      last_label = frame_label[index];
+      last_line = frame_line[index];
+      last_loop = frame_loop[index];
+      last_segment = frame_segment[index];
+    end
+    if (labelled < 100)
+      fail($sformatf("case %s: only %0d frames could be told apart", case_name, labelled));
+    if (at_most ? changes > expect_changes : changes != expect_changes)
+      fail($sformatf("case %s: configuration changed %0d times at the output, expected %s%0d",
+                     case_name, changes, at_most ? "at most " : "", expect_changes));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: workload
+  // ------------------------------------------------------------------
+  task automatic test_workload();
+    real seconds;
+    real gbps;
+    reset_all();
+    load_case("workload", 1'b0);
+    load_config(cfg_a, 1'b0);
+    frames_out = 0;
+    bytes_out = 0;
+    first_out_cycle = -1;
+    start_play(0, 1'b0);
+    finish_play();
+    check_counters(cnt_a, "case workload");
+    seconds = (last_out_cycle - first_out_cycle + 1) * period_ns;
+    gbps = (bytes_out + FRAME_OVERHEAD * frames_out) * 8.0 / seconds;
+    $display("NOTE [workload] %0d frames of %0d bytes in %0d cycles", frames_out, bytes_out,
+             last_out_cycle - first_out_cycle + 1);
+    if (frames_out != 640)
+      fail($sformatf("workload: %0d frames left the block, 640 sent", frames_out));
+    $display("FIGURE throughput_gbps %0.1f", gbps);
+    $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: mixed traffic and bus protocol departures
+  // ------------------------------------------------------------------
+  task automatic test_mixed();
+    reset_all();
+    run_case("mixed1");
+    reset_all();
+    run_case("mixed2");
+    reset_all();
+    run_case("mixed3");
+    reset_all();
+    run_case("mixed4");
+    reset_all();
+    run_case("mixed5");
+  endtask
+
+  task automatic test_protocol();
+    reset_all();
+    run_case("protocol");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: core reset alone in mid-packet
+  // ------------------------------------------------------------------
+  task automatic test_core_reset();
+    int          loop_start;
+    int          data;
+    int          previous;
+    logic [31:0] committed [$];
+    logic [31:0] nothing [$];
+    logic [47:0] total [COUNTERS];
+    int          waited;
+
+    reset_all();
+    load_case("core_reset_a", 1'b0);
+    committed = cfg_a;
+    loop_start = read_number({case_dir, "core_reset_a.loop"});
+    if (loop_start <= 0)
+      abort_run("case core_reset_a: cannot read core_reset_a.loop");
+    if (cnt_a[64] == 0)
+      abort_run("case core_reset_a must count runts before the reset");
+    load_config(cfg_a, 1'b0);
+    start_play(loop_start, 1'b1);
+
+    // Snapshot in mid traffic, after the faults of the first beats
+    while (play_loop < 1)
+      @(core_tick);
+    wait_cycles(latency + 4);
+    check_counters(cnt_a, "snapshot in mid traffic");
+
+    // Core reset while a long frame is open
+    waited = 0;
+    do begin
+      @(core_tick);
+      previous = (play_line == loop_from) ? case_beats - 1 : play_line - 1;
+      waited++;
+    end while (!(waited > 5 && rx_mem[previous][1031:1024] == 8'hFF && rx_mem[previous][1047:1032] == 16'h0000));
+    rst_n = 1'b0;
+    core_reset_at = cycle;
+    play_schedule = 1'b0;
+    $display("NOTE [%s] rst_n low at cycle %0d after beat %0d of the long frames", test_name, cycle, previous);
+
+    // Commit during the core reset: error, nothing copied, shadow kept
+    wait_ring_cycles(4);
+    ring_write(TOP_NODE, COMMIT, 16'h0001, DONE);
+    poll_idle(COMMIT, data);
+    if (data[1] != 1'b1)
+      fail($sformatf("COMMIT reads %04x after a commit during core reset, bit 1 expected 1", data));
+    check_registers(committed, 1'b0, "shadow after core reset");
+    wait_cycles(20);
+
+    // Release: three beats that must be ignored, then case B from the fourth edge
+    @(core_tick);
+    play_on = 1'b0;
+    load_case("core_reset_b", 1'b0);
+    @(core_tick);
+    junk_beats = CORE_FIRST_EDGE - 1;
+    play_line = 0;
+    play_loop = 0;
+    loop_forever = 1'b0;
+    stop_request = 1'b0;
+    play_schedule = 1'b1;
+    play_on = 1'b1;
+    @(core_tick);
+    rst_n = 1'b1;
+    $display("NOTE [%s] rst_n high at cycle %0d, case core_reset_b from the fourth edge", test_name, cycle);
+
+    // Ring access in the first ring cycle after the release
+    ring_read(TOP_NODE, TOP_COUNTER, DONE, data);
+    if (data != 0)
+      fail($sformatf("top RUNTS snapshot word 0 reads %04x right after the core reset, expected 0", data));
+    ring_read(TOP_NODE, COMMIT, DONE, data);
+    if (data != 2)
+      fail($sformatf("COMMIT reads %04x after the core reset, expected 0002", data));
+
+    finish_play();
+    check_counters(cnt_a, "case core_reset_b, default configuration after the core reset");
+    total = cnt_a;
+
+    // Commit again: the shadow configuration becomes active
+    load_case("core_reset_c", 1'b0);
+    load_config(nothing, 1'b0);
+    start_play(0, 1'b0);
+    finish_play();
+    for (int index = 0; index < COUNTERS; index++)
+      total[index] = total[index] + cnt_a[index];
+    check_counters(total, "cases core_reset_b and core_reset_c");
+
+    // A one-cycle core reset pulse in mid traffic, then case B from the fourth edge
+    start_play(0, 1'b1);
+    while (play_loop < 1)
+      @(core_tick);
+    wait_cycles(7);
+    rst_n = 1'b0;
+    core_reset_at = cycle;
+    after_reset_seen = 1'b0;
+    load_case("core_reset_b", 1'b0, 1);
+    junk_beats = CORE_FIRST_EDGE - 1;
+    play_line = case_base;
+    play_loop = 0;
+    loop_forever = 1'b0;
+    stop_request = 1'b0;
+    play_schedule = 1'b1;
+    @(core_tick);
+    rst_n = 1'b1;
+    $display("NOTE [%s] rst_n low for one cycle at cycle %0d, case core_reset_b from the fourth edge", test_name,
+             core_reset_at);
+    finish_play();
+    check_counters(cnt_a, "case core_reset_b after a one-cycle core reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: ring reset alone in mid-traffic and mid-commit
+  // ------------------------------------------------------------------
+  task automatic test_ring_reset();
+    int          delays [8];
+    int          widths [8];
+    int          data;
+    longint      release_cycle;
+    int          first_edge;
+    longint      deadline;
+    logic [15:0] read_header;
+    logic [15:0] lost_header;
+    logic [15:0] got [$];
+    logic [47:0] total [COUNTERS];
+
+    delays = '{6, 14, 20, 22, 24, 27, 30, 34};
+    widths = '{1, 3, 6, 12, 2, 4, 8, 5};
+    read_header = header_word(message(0, 1'b0, TTL_FLOOR, 0));
+    lost_header = header_word(message(0, 1'b1, TTL_FLOOR, 0));
+    reset_all();
+    load_case("commit_a", 1'b0);
+    load_case("commit_b", 1'b1);
+    load_config(cfg_a, 1'b0);
+    start_play(0, 1'b1);
+    wait_cycles(60);
+
+    foreach (delays[trial]) begin
+      // Second configuration into the shadow, then a commit cut by the ring reset
+      write_config(cfg_b);
+      ring_discard = 1'b1;
+      ring_send_q.push_back({2'b11, header_word(message(TOP_NODE, 1'b1, COMMIT, 0))});
+      ring_send_q.push_back({2'b11, 16'h0001});
+      wait_ring_cycles(delays[trial]);
+      ring_rst_n = 1'b0;
+      quiet_from = ring_cycle + RING_SETTLE;
+      quiet_to = 64'h7FFF_FFFF_FFFF_FFFF;
+      wait_ring_cycles(widths[trial]);
+      ring_rst_n = 1'b1;
+      release_cycle = ring_cycle;
+      first_edge = RING_FIRST_EDGE;
+      if (widths[trial] + RING_FIRST_EDGE < RING_LOW_EDGE)
+        first_edge = RING_LOW_EDGE - widths[trial];
+      quiet_to = release_cycle + first_edge - 1;
+
+      // Words sampled at the two edges before the first access are lost
+      repeat (first_edge - 4)
+        ring_send_q.push_back(18'h0);
+      ring_send_q.push_back({2'b11, lost_header});
+      ring_send_q.push_back({2'b11, 16'h2455});
+      ring_send_q.push_back({2'b11, read_header});
+      ring_send_q.push_back({2'b11, 16'h0000});
+      while (ring_cycle < quiet_from)
+        @(ring_tick);
+      ring_flight_q.delete();
+      ring_recv_q.delete();
+      ring_untracked = 1'b1;
+      deadline = release_cycle + 100;
+      while (ring_recv_q.size() < 2 && ring_cycle < deadline)
+        @(ring_tick);
+      wait_ring_cycles(4);
+      got = ring_recv_q;
+      ring_recv_q.delete();
+      ring_flight_q.delete();
+      ring_untracked = 1'b0;
+      ring_discard = 1'b0;
+      quiet_from = -1;
+      quiet_to = -1;
+      if (got.size() != 2 || got[0] != {2'b01, read_header[13:0]} || got[1] != 16'h0000)
+        fail($sformatf("ring reset trial %0d (%0d cycles low, %0d after the commit): read of tile 0 TTL_FLOOR sampled at edge %0d after release (section 7.1) returned %0d words %p, expected %04x 0000",
+                       trial, widths[trial], delays[trial], first_edge, got.size(), got, {2'b01, read_header[13:0]}));
+
+      // Shadows back to reset values, handshakes idle
+      check_registers(cfg_b, 1'b1, $sformatf("shadow after ring reset, trial %0d", trial));
+      ring_read(TOP_NODE, COMMIT, DONE, data);
+      if (data[0])
+        fail($sformatf("trial %0d: COMMIT busy after ring reset (%04x)", trial, data));
+
+      // First configuration back in place
+      load_config(cfg_a, 1'b0);
+      wait_cycles(40);
+    end
+
+    finish_play();
+    check_labels(2 * $size(delays), 1'b1);
+    for (int index = 0; index < COUNTERS; index++)
+      total[index] = cnt_a[index] * (play_loop + 1);
+    check_counters(total, $sformatf("case commit_a, %0d passes", play_loop + 1));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: register ring
+  // ------------------------------------------------------------------
+  task automatic test_ring();
+    message_t    items [$];
+    int          status [$];
+    int          value [$];
+    int          expect_value [$];
+    int          unmapped_tile [8];
+    int          unmapped_top [6];
+    int          data;
+    logic [17:0] words [$];
+    logic [15:0] got [$];
+    logic [47:0] total [COUNTERS];
+    int          refused_tile;
+    int          refused_top;
+    int          switches;
+    logic [47:0] held [COUNTERS];
+    logic [47:0] again [COUNTERS];
+
+    unmapped_tile = '{'h043, 'h07F, 'h083, 'h09F, 'h0A0, 'h0FF, 'h100, 'h1FF};
+    unmapped_top = '{'h004, 'h00F, 'h013, 'h01F, 'h020, 'h1FF};
+    reset_all();
+
+    // Reset values of every register kind
+    items.delete();
+    expect_value.delete();
+    for (int tile = 0; tile < 8; tile++)
+      for (int entry = 0; entry < 64; entry++) begin
+        items.push_back(message(tile, 1'b0, entry, 0));
+        expect_value.push_back(entry);
+      end
+    for (int tile = 0; tile < 8; tile++) begin
+      items.push_back(message(tile, 1'b0, TTL_FLOOR, 0));
+      expect_value.push_back(0);
+      items.push_back(message(tile, 1'b0, SCRUB_MASK, 0));
+      expect_value.push_back(0);
+      items.push_back(message(tile, 1'b0, RULES, 0));
+      expect_value.push_back('h70);
+      items.push_back(message(tile, 1'b0, TILE_COUNTER + 4 * tile + tile % 3, 0));
+      expect_value.push_back(0);
+    end
+    for (int address = 0; address < 4; address++) begin
+      items.push_back(message(TOP_NODE, 1'b0, address, 0));
+      expect_value.push_back(reset_value(TOP_NODE, address));
+    end
+    for (int counter = 0; counter < 4; counter++)
+      for (int word = 0; word < 3; word++) begin
+        items.push_back(message(TOP_NODE, 1'b0, TOP_COUNTER + 4 * counter + word, 0));
+        expect_value.push_back(0);
+      end
+    ring_messages(items, status, value);
+    foreach (items[index])
+      if (status[index] != DONE || value[index] != expect_value[index])
+        fail($sformatf("reset value: %s reads %04x status %s, expected %04x DONE", message_text(items[index]),
+                       value[index], status_name(status[index]), expect_value[index]));
+
+    // Unmapped addresses and nodes
+    items.delete();
+    expect_value.delete();
+    foreach (unmapped_tile[index]) begin
+      items.push_back(message(index, 1'b0, unmapped_tile[index], 16'h1234));
+      expect_value.push_back(ERROR);
+      items.push_back(message(7 - index, 1'b1, unmapped_tile[index], 16'h00AA));
+      expect_value.push_back(ERROR);
+    end
+    foreach (unmapped_top[index]) begin
+      items.push_back(message(TOP_NODE, index % 2, unmapped_top[index], 16'h0055));
+      expect_value.push_back(ERROR);
+    end
+    items.push_back(message(ALL_TILES, 1'b1, 'h043, 16'h0011));
+    expect_value.push_back(ERROR);
+    items.push_back(message(ALL_TILES, 1'b0, 'h0A0, 16'h0000));
+    expect_value.push_back(ERROR);
+    for (int node = 9; node < 15; node++) begin
+      items.push_back(message(node, node % 2, TTL_FLOOR, 16'h5A5A));
+      expect_value.push_back(NONE);
+    end
+    ring_messages(items, status, value);
+    foreach (items[index])
+      if (status[index] != expect_value[index])
+        fail($sformatf("unmapped: %s status %s, expected %s", message_text(items[index]),
+                       status_name(status[index]), status_name(expect_value[index])));
+
+    // Writes of every register kind, with bits above each width
+    items.delete();
+    expect_value.delete();
+    for (int tile = 0; tile < 8; tile++) begin
+      items.push_back(message(tile, 1'b1, 5, 'hFFC0 | (tile * 7 + 1)));
+      items.push_back(message(tile, 1'b1, 63, 'h5500 | (tile * 9 + 20)));
+      items.push_back(message(tile, 1'b1, TTL_FLOOR, 'hAB00 | (tile * 17)));
+      items.push_back(message(tile, 1'b1, SCRUB_MASK, 'hF000 | ((tile + 1) * 'h123)));
+      items.push_back(message(tile, 1'b1, RULES, 'hFF80 | (tile * 13)));
+    end
+    items.push_back(message(TOP_NODE, 1'b1, MIN_LENGTH, 'hFFFF));
+    items.push_back(message(TOP_NODE, 1'b1, MAX_LENGTH, 'hFFFF));
+    ring_messages(items, status, value);
+    foreach (items[index]) begin
+      if (status[index] != DONE)
+        fail($sformatf("register write: %s status %s", message_text(items[index]), status_name(status[index])));
+      items[index].write = 1'b0;
+      expect_value.push_back(items[index].data & register_mask(items[index].node, items[index].address));
+    end
+    ring_messages(items, status, value);
+    foreach (items[index])
+      if (status[index] != DONE || value[index] != expect_value[index])
+        fail($sformatf("register read back: %s reads %04x status %s, expected %04x DONE",
+                       message_text(items[index]), value[index], status_name(status[index]), expect_value[index]));
+
+    // Every DSCP entry of every tile, a different permutation in each
+    items.delete();
+    expect_value.delete();
+    for (int tile = 0; tile < 8; tile++)
+      for (int entry = 0; entry < 64; entry++) begin
+        items.push_back(message(tile, 1'b1, entry, 'h3C0 | ((entry * 5 + tile * 11 + 1) % 64)));
+        expect_value.push_back((entry * 5 + tile * 11 + 1) % 64);
+      end
+    ring_messages(items, status, value);
+    foreach (items[index]) begin
+      if (status[index] != DONE)
+        fail($sformatf("DSCP table write: %s status %s", message_text(items[index]), status_name(status[index])));
+      items[index].write = 1'b0;
+    end
+    ring_messages(items, status, value);
+    foreach (items[index])
+      if (status[index] != DONE || value[index] != expect_value[index])
+        fail($sformatf("DSCP table read back: %s reads %04x status %s, expected %04x DONE",
+                       message_text(items[index]), value[index], status_name(status[index]), expect_value[index]));
+
+    // Broadcast write, read of each tile, broadcast read returns tile 7
+    ring_write(ALL_TILES, TTL_FLOOR, 16'h0077, DONE);
+    for (int tile = 0; tile < 8; tile++)
+      ring_check(tile, TTL_FLOOR, 'h77, "after broadcast write");
+    ring_write(7, TTL_FLOOR, 16'h0012, DONE);
+    ring_write(3, TTL_FLOOR, 16'h0034, DONE);
+    ring_read(ALL_TILES, TTL_FLOOR, DONE, data);
+    if (data != 'h12)
+      fail($sformatf("broadcast read of TTL_FLOOR returns %04x, expected tile 7's 0012", data));
+
+    // The top's node does not take node 15
+    ring_write(ALL_TILES, MIN_LENGTH, 16'h0021, DONE);
+    ring_check(TOP_NODE, MIN_LENGTH, 'h3F, "after a broadcast write to address 0x002");
+    ring_check(4, MIN_LENGTH, 'h21, "after a broadcast write to address 0x002");
+
+    // Header without a data word passes unchanged and writes nothing
+    words.delete();
+    words.push_back({2'b01, header_word(message(2, 1'b1, TTL_FLOOR, 0))});
+    words.push_back(18'h0);
+    words.push_back(18'h0);
+    ring_exchange(words, got);
+    if (got.size() != 1 || got[0] != header_word(message(2, 1'b1, TTL_FLOOR, 0)))
+      fail($sformatf("header without data word returned %p, expected one word %04x",
+                     got, header_word(message(2, 1'b1, TTL_FLOOR, 0))));
+    ring_check(2, TTL_FLOOR, 'h77, "after a header without data word");
+
+    // A write right behind a commit is refused; the commit ends and writes are taken again
+    items.delete();
+    items.push_back(message(TOP_NODE, 1'b1, COMMIT, 1));
+    items.push_back(message(0, 1'b1, TTL_FLOOR, 'h5A));
+    items.push_back(message(7, 1'b1, TTL_FLOOR, 'h5B));
+    ring_messages(items, status, value);
+    if (status[0] != DONE || status[1] != REFUSED || status[2] != REFUSED)
+      fail($sformatf("commit then writes to tiles 0 and 7: status %s %s %s, expected DONE REFUSED REFUSED",
+                     status_name(status[0]), status_name(status[1]), status_name(status[2])));
+    poll_idle(COMMIT, data);
+    ring_check(0, TTL_FLOOR, 'h77, "after a refused write");
+    ring_check(7, TTL_FLOOR, 'h12, "after a refused write");
+    ring_write(0, TTL_FLOOR, 16'h005A, DONE);
+
+    // A commit while one is in flight is refused, and both end
+    items.delete();
+    items.push_back(message(TOP_NODE, 1'b1, COMMIT, 1));
+    items.push_back(message(TOP_NODE, 1'b1, COMMIT, 1));
+    items.push_back(message(TOP_NODE, 1'b0, COMMIT, 0));
+    ring_messages(items, status, value);
+    if (status[0] != DONE || status[1] != REFUSED)
+      fail($sformatf("two commits back to back: status %s %s, expected DONE REFUSED",
+                     status_name(status[0]), status_name(status[1])));
+    if (status[2] != DONE || value[2][0] != 1'b1)
+      fail($sformatf("COMMIT read during a commit: %04x status %s, expected busy", value[2], status_name(status[2])));
+    poll_idle(COMMIT, data);
+    ring_write(3, TTL_FLOOR, 16'h0035, DONE);
+    ring_write(7, TTL_FLOOR, 16'h0013, DONE);
+
+    // Snapshot: a second snapshot and counter reads are refused while it is in flight
+    items.delete();
+    items.push_back(message(TOP_NODE, 1'b1, SNAPSHOT, 1));
+    items.push_back(message(TOP_NODE, 1'b1, SNAPSHOT, 1));
+    for (int index = 0; index < 24; index++) begin
+      items.push_back(message(index % 8, 1'b0, TILE_COUNTER + 4 * (index % 8) + index % 3, 0));
+      items.push_back(message(TOP_NODE, 1'b0, TOP_COUNTER + 4 * (index % 4), 0));
+    end
+    ring_messages(items, status, value);
+    if (status[0] != DONE || status[1] != REFUSED)
+      fail($sformatf("two snapshots back to back: status %s %s, expected DONE REFUSED",
+                     status_name(status[0]), status_name(status[1])));
+    refused_tile = 0;
+    refused_top = 0;
+    for (int index = 2; index < items.size(); index++) begin
+      if (status[index] == REFUSED)
+        if (items[index].node == TOP_NODE)
+          refused_top++;
+        else
+          refused_tile++;
+      else if (status[index] != DONE)
+        fail($sformatf("counter read during snapshot: %s status %s", message_text(items[index]), status_name(status[index])));
+      if (status[index] == DONE && value[index] != 0)
+        fail($sformatf("counter read during snapshot: %s reads %04x, no traffic was sent", message_text(items[index]),
+                       value[index]));
+    end
+    $display("NOTE [ring] counter reads refused during the snapshot: %0d of 24 in tiles, %0d of 24 in the top",
+             refused_tile, refused_top);
+    if (refused_tile == 0 || refused_top == 0)
+      fail($sformatf("counter reads behind a snapshot: %0d tile and %0d top reads refused, expected some of each",
+                     refused_tile, refused_top));
+    poll_idle(SNAPSHOT, data);
+    ring_check(5, TILE_COUNTER + 4 * 2 + 1, 0, "counter after snapshot");
+    ring_check(TOP_NODE, TOP_COUNTER + 4 * 3 + 2, 0, "counter after snapshot");
+
+    // Commits switch all eight tiles on one beat
+    reset_all();
+    load_case("commit_a", 1'b0);
+    load_case("commit_b", 1'b1);
+    load_config(cfg_a, 1'b0);
+    start_play(0, 1'b1);
+    switches = 0;
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(60 + 37 * round);
+      load_config(round % 2 ? cfg_a : cfg_b, 1'b0);
+      switches++;
+
+      // Snapshot registers hold while the counters run on
+      if (round == 2) begin
+        snapshot();
+        read_counters("snapshot in traffic", held);
+      end
+      if (round == 5) begin
+        read_counters("snapshot held", again);
+        for (int counter = 0; counter < COUNTERS; counter++)
+          if (again[counter] != held[counter])
+            fail($sformatf("counter %s snapshot changed from %0d to %0d without a snapshot", counter_name(counter),
+                           held[counter], again[counter]));
+      end
+    end
+    wait_cycles(120);
+    finish_play();
+    check_labels(switches, 1'b0);
+    check_registers(cfg_a, 1'b0, "shadow after the last commit");
+    for (int index = 0; index < COUNTERS; index++)
+      total[index] = cnt_a[index] * (play_loop + 1);
+    check_counters(total, $sformatf("case commit_a, %0d passes", play_loop + 1));
+    if (held[59] >= total[59])
+      fail($sformatf("tile 7 BAD_CHECKSUM did not advance after the held snapshot (%0d, end %0d)", held[59], total[59]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: test clocks and modes
+  // ------------------------------------------------------------------
+  int  scan_edges = 0;
+  int  scan_low_edges = 0;
+  int  scan_previous = 0;
+  int  scan_steps = 0;
+  bit  scan_watch = 1'b0;
+  int  shift_changes = 0;
+  logic [127:0] shift_telem [4];
+  logic [511:0] scan_bits;
+
+  always @(negedge test_clk) begin : scan_side
+    if (scan_watch) begin
+      if (scan_en) begin
+        scan_low_edges = 0;
+        if (scan_edges == 0) begin
+          if (scan_phase > 1)
+            fail($sformatf("scan_phase %0d at the first test_clk edge of shift, expected 0 or 1", scan_phase));
+        end else if (int'(scan_phase) != (scan_previous + 1) % 4) begin
+          fail($sformatf("scan_phase %0d after %0d in shift edge %0d, expected %0d", scan_phase, scan_previous,
+                         scan_edges, (scan_previous + 1) % 4));
+        end else begin
+          scan_steps++;
+        end
+
+        // Telemetry quarter g is clocked by shift clock g, which pulses while the count is g
+        if (test_mode) begin
+          for (int quarter = 0; quarter < 4; quarter++) begin
+            if (telem_out[128*quarter +: 128] != shift_telem[quarter]) begin
+              shift_changes++;
+              if (quarter != scan_edges % 4)
+                fail($sformatf("telem_out bits %0d:%0d changed at shift edge %0d, where only shift clock %0d pulses",
+                               128 * quarter + 127, 128 * quarter, scan_edges + 1, scan_edges % 4));
+            end
+            shift_telem[quarter] = telem_out[128*quarter +: 128];
+          end
+          scan_bits = random_bits_512();
+          telem_in = scan_bits;
+        end
+        scan_previous = int'(scan_phase);
+        scan_edges++;
+      end else begin
+        scan_edges = 0;
+        scan_low_edges++;
+        if (scan_low_edges >= 2 && scan_phase != 0)
+          fail($sformatf("scan_phase %0d at test_clk edge %0d with scan_en low, expected 0", scan_phase, scan_low_edges));
+      end
+    end
+    scan_bits = random_bits_512();
+    scan_in = scan_bits[87:0];
+  end
+
+  task automatic stop_clocks();
+    clk_run = 1'b0;
+    ring_run = 1'b0;
+    test_run = 1'b0;
+    #(6.0);
+  endtask
+
+  task automatic run_test_clock(int edges);
+    for (int quarter = 0; quarter < 4; quarter++)
+      shift_telem[quarter] = telem_out[128*quarter +: 128];
+    test_run = 1'b1;
+    repeat (edges)
+      @(negedge test_clk);
+    test_run = 1'b0;
+    #(2.0);
+  endtask
+
+  task automatic test_test_clocks();
+    reset_all();
+
+    // Func: the phase count stays at 0
+    scan_watch = 1'b1;
+    scan_low_edges = 0;
+    run_test_clock(20);
+
+    // Shift, capture on the core clock, shift again
+    out_check = 1'b0;
+    telem_on = 1'b0;
+    ring_discard = 1'b1;
+    stop_clocks();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(1.0);
+    run_test_clock(37);
+    scan_en = 1'b0;
+    #(1.0);
+    scan_low_edges = 0;
+    run_test_clock(6);
+    clk_run = 1'b1;
+    ring_run = 1'b1;
+    wait_cycles(2);
+    stop_clocks();
+    scan_en = 1'b1;
+    #(1.0);
+    run_test_clock(22);
+    scan_en = 1'b0;
+    #(1.0);
+    test_mode = 1'b0;
+    scan_low_edges = 0;
+    run_test_clock(8);
+    if (scan_steps < 50)
+      fail($sformatf("scan_phase counted through only %0d shift edges of 57", scan_steps));
+    $display("NOTE [%s] %0d telemetry quarter changes in shift, each on its own shift clock", test_name, shift_changes);
+
+    // Func again: reset, then traffic must be right
+    test_run = 1'b1;
+    clk_run = 1'b1;
+    ring_run = 1'b1;
+    telem_count = 0;
+    telem_on = 1'b1;
+    reset_all();
+    run_case("mixed1");
+    test_run = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run selection
+  // ------------------------------------------------------------------
+  initial begin : main
+    string name;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    telem_in = '0;
+    rx_valid = '0;
+    rx_sop = '0;
+    rx_eop = '0;
+    rx_empty = '0;
+    rx_data = '0;
+    void'($value$plusargs("cases=%s", case_dir));
+    ring_trace = $test$plusargs("trace_ring");
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    test_name = name;
+    $display("NOTE [%s] clk period %0.4f ns, cases from %s", name, period_ns, case_dir);
+    case (name)
+      "workload":    test_workload();
+      "mixed":       test_mixed();
+      "protocol":    test_protocol();
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      "ring":        test_ring();
+      "test_clocks": test_test_clocks();
+      default:       abort_run($sformatf("unknown run +test=%s", name));
+    endcase
+    finish_run();
+  end
+
+endmodule

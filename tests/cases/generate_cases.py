@@ -1,0 +1,699 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# generate_cases.py
+# Stimulus and expected vectors of the testbench cases
+# ----------------------------------------------------------------------
+
+# Every *.hex and *.len file in this folder is written by this script
+# with the reference model's expected values. Run it from anywhere:
+#   python3 tests/cases/generate_cases.py
+
+import random
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+sys.path.insert(0, str(ROOT / 'model'))
+
+import hnf_model as model  # noqa: E402
+
+SEGMENTS      = model.SEGMENTS
+SEGMENT_BYTES = model.SEGMENT_BYTES
+MAX_BEATS     = 1024
+MAX_WRITES    = 1024
+
+TCP  = 6
+UDP  = 17
+ICMP = 1
+
+TOP = model.TOP_NODE
+ALL = model.ALL_TILES_NODE
+
+TTL_FLOOR  = 0x040
+SCRUB_MASK = 0x041
+RULES      = 0x042
+MIN_LENGTH = 0x002
+MAX_LENGTH = 0x003
+
+DONT_FRAGMENT = 0x4000
+MORE_FRAGMENTS = 0x2000
+
+# ----------------------------------------------------------------------
+# Frames
+# ----------------------------------------------------------------------
+
+
+def checksum(data):
+    if len(data) % 2:
+        data = data + b'\0'
+    words = [(data[index] << 8) | data[index + 1] for index in range(0, len(data), 2)]
+    return ~model.ones_complement_sum(words) & 0xFFFF
+
+
+def junk(rng, count):
+    return bytes(rng.randrange(256) for _ in range(count))
+
+
+def ethernet(rng, tags=0, ethertype=0x0800, outer=0x8100):
+    header = bytes([0x02]) + junk(rng, 5) + bytes([0x04]) + junk(rng, 5)
+    for index in range(tags):
+        tpid = outer if index == 0 else 0x8100
+        header += tpid.to_bytes(2, 'big') + bytes([rng.randrange(16), rng.randrange(256)])
+    return header + ethertype.to_bytes(2, 'big')
+
+
+def ip_frame(rng, tags=0, ethertype=0x0800, version=4, ihl=5, options=None, dscp=None, ecn=None,
+             total_length=None, fragment=DONT_FRAGMENT, ttl=None, protocol=TCP, tcp_flags=0x10,
+             tcp_byte12=None, payload=8, bad_checksum=False, length=None, l4_header=True, outer=0x8100):
+    """Ethernet and IPv4 frame with right checksums unless asked otherwise."""
+    layer2 = ethernet(rng, tags, ethertype, outer)
+    layer3 = len(layer2)
+    header_length = 4 * ihl if ihl >= 5 else 20
+    header = bytearray(header_length)
+    header[0] = (version << 4) | (ihl & 0xF)
+    header[1] = ((rng.randrange(64) if dscp is None else dscp) << 2) | (rng.randrange(4) if ecn is None else ecn)
+    header[4:6] = junk(rng, 2)
+    header[6:8] = fragment.to_bytes(2, 'big')
+    header[8] = rng.randrange(1, 256) if ttl is None else ttl
+    header[9] = protocol
+    header[12:20] = bytes([10, rng.randrange(256), rng.randrange(256), 1, 172, 16, rng.randrange(256), 2])
+    if header_length > 20:
+        header[20:] = options if options is not None else option_bytes(rng, header_length - 20)
+
+    # Layer 4
+    layer4 = b''
+    if l4_header and protocol == TCP:
+        tcp = bytearray(20)
+        tcp[0:4] = junk(rng, 4)
+        tcp[4:12] = junk(rng, 8)
+        tcp[12] = 0x50 | rng.randrange(16) if tcp_byte12 is None else tcp_byte12
+        tcp[13] = tcp_flags
+        tcp[14:16] = junk(rng, 2)
+        layer4 = tcp
+    elif l4_header and protocol == UDP:
+        udp = bytearray(8)
+        udp[0:4] = junk(rng, 4)
+        layer4 = udp
+    body = junk(rng, payload)
+    if total_length is None:
+        total_length = header_length + len(layer4) + len(body)
+    header[2:4] = (total_length & 0xFFFF).to_bytes(2, 'big')
+
+    # Layer 4 checksums over the pseudo header
+    if l4_header and protocol in (TCP, UDP):
+        segment = bytearray(layer4) + body
+        pseudo = bytes(header[12:20]) + bytes([0, protocol]) + len(segment).to_bytes(2, 'big')
+        value = checksum(pseudo + bytes(segment))
+        if protocol == TCP:
+            layer4[16:18] = value.to_bytes(2, 'big')
+        else:
+            layer4[4:6] = len(segment).to_bytes(2, 'big')
+            layer4[6:8] = value.to_bytes(2, 'big')
+
+    # IPv4 header checksum
+    value = checksum(bytes(header[:10]) + b'\0\0' + bytes(header[12:header_length]))
+    if bad_checksum:
+        value ^= 0x0101
+    header[10:12] = value.to_bytes(2, 'big')
+
+    frame = layer2 + bytes(header) + bytes(layer4) + body
+    if length is not None:
+        frame = frame[:length] if length <= len(frame) else frame + junk(rng, length - len(frame))
+    return frame
+
+
+def option_bytes(rng, count):
+    # Record-route style option followed by junk that the NOP step replaces
+    kind = rng.choice([0x07, 0x44, 0x94, 0x83])
+    return bytes([kind, count]) + junk(rng, count - 2)
+
+
+def other_frame(rng, ethertype, length, tags=0):
+    frame = ethernet(rng, tags, ethertype)
+    return frame + junk(rng, length - len(frame))
+
+# ----------------------------------------------------------------------
+# Segment stream
+# ----------------------------------------------------------------------
+
+
+class Stream:
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.segments = []
+
+    @property
+    def position(self):
+        return len(self.segments) % SEGMENTS
+
+    def raw(self, valid, sop=0, eop=0, empty=0, data=None):
+        if data is None:
+            data = junk(self.rng, SEGMENT_BYTES)
+        self.segments.append((valid, sop, eop, empty, bytes(data)))
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self.raw(0, empty=self.rng.randrange(16))
+
+    def align(self, position):
+        while self.position != position:
+            self.idle()
+
+    def finish_beat(self):
+        self.align(0)
+
+    def frame(self, data, open_end=False, segments=None):
+        """Consecutive segments of one packet; open_end leaves it without an end."""
+        count = (len(data) + SEGMENT_BYTES - 1) // SEGMENT_BYTES
+        if segments is not None:
+            count = segments
+        for index in range(count):
+            chunk = data[SEGMENT_BYTES * index:SEGMENT_BYTES * (index + 1)]
+            end = index == count - 1 and not open_end
+            # empty is read only with eop, so other segments carry junk there
+            empty = SEGMENT_BYTES - len(chunk) if end else self.rng.randrange(16)
+            chunk = chunk + junk(self.rng, SEGMENT_BYTES - len(chunk))
+            self.raw(1, int(index == 0), int(end), empty, chunk)
+
+    def continuation(self, count, end_empty=None):
+        for index in range(count):
+            end = end_empty is not None and index == count - 1
+            self.raw(1, 0, int(end), end_empty if end else self.rng.randrange(16))
+
+    def beats(self):
+        self.finish_beat()
+        beats = []
+        for start in range(0, len(self.segments), SEGMENTS):
+            beat = model.InBeat()
+            data = b''
+            for segment, (valid, sop, eop, empty, chunk) in enumerate(self.segments[start:start + SEGMENTS]):
+                beat.valid[segment] = valid
+                beat.sop[segment] = sop
+                beat.eop[segment] = eop
+                beat.empty[segment] = empty
+                data += chunk
+            beat.data = data
+            beats.append(beat)
+        return beats
+
+# ----------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------
+
+
+def write_case(name, beats, writes, note):
+    if len(beats) > MAX_BEATS:
+        raise ValueError(f'{name}: {len(beats)} beats, at most {MAX_BEATS}')
+    if len(writes) > MAX_WRITES:
+        raise ValueError(f'{name}: {len(writes)} writes')
+    for node, address, data in writes:
+        # All ones marks the end of the list in the testbench
+        if (node, address, data) == (15, 0x1FF, 0xFFFF):
+            raise ValueError(f'{name}: reserved write word')
+    prefix = HERE / name
+    model.write_rx_hex(f'{prefix}.rx.hex', beats)
+    model.write_cfg_hex(f'{prefix}.cfg.hex', writes)
+    model.expected(f'{prefix}.rx.hex', f'{prefix}.cfg.hex', f'{prefix}.tx.hex', f'{prefix}.cnt.hex')
+    with open(f'{prefix}.len', 'w') as file:
+        file.write(f'{len(beats)}\n')
+    counters = read_counters(name)
+    print(f'{name:16s} {len(beats):4d} beats {len(writes):4d} writes  {note}')
+    return counters
+
+
+def read_counters(name):
+    with open(HERE / f'{name}.cnt.hex') as file:
+        return [int(line, 16) for line in file if line.strip()]
+
+
+def read_tx(name):
+    with open(HERE / f'{name}.tx.hex') as file:
+        return [line.strip() for line in file if line.strip()]
+
+# ----------------------------------------------------------------------
+# Configurations
+# ----------------------------------------------------------------------
+
+
+def dscp_writes(mapping, node=ALL):
+    return [(node, dscp, value) for dscp, value in sorted(mapping.items())]
+
+
+def tile_writes(tile, ttl_floor, scrub_mask, rules):
+    return [(tile, TTL_FLOOR, ttl_floor), (tile, SCRUB_MASK, scrub_mask), (tile, RULES, rules)]
+
+# ----------------------------------------------------------------------
+# Workload
+# ----------------------------------------------------------------------
+
+WORKLOAD_DSCP = [0, 10, 18, 26, 34, 46, 48, 56]
+
+
+def workload_frame(rng):
+    # 66 bytes: tag, IPv4, TCP and 8 payload bytes
+    flags = 0x10 | rng.choice([0x08, 0x20, 0x40, 0x80, 0x28, 0xC8])
+    return ip_frame(rng, tags=1, ttl=rng.randrange(1, 0x40), dscp=rng.choice(WORKLOAD_DSCP),
+                    tcp_flags=flags, tcp_byte12=0x50 | rng.randrange(16), payload=8)
+
+
+def case_workload():
+    rng = random.Random(1001)
+    stream = Stream(rng)
+    beats = 400
+    while len(stream.segments) < beats * SEGMENTS:
+        frame = workload_frame(rng)
+        assert len(frame) == 66
+        stream.frame(frame)
+    mapping = {dscp: (dscp * 5 + 7) % 64 for dscp in WORKLOAD_DSCP}
+    writes = dscp_writes(mapping)
+    writes += [(ALL, SCRUB_MASK, 0xFE0), (ALL, RULES, 0x7F), (ALL, TTL_FLOOR, 0x40)]
+    write_case('workload', stream.beats(), writes, '66-byte tagged TCP back to back')
+
+    # Every frame must change
+    rx = model.read_rx_hex(str(HERE / 'workload.rx.hex'))
+    tx = read_tx('workload')
+    for index, beat in enumerate(rx):
+        out = int(tx[index], 16) & ((1 << 1024) - 1)
+        if out.to_bytes(128, 'little') == beat.data:
+            raise ValueError(f'workload beat {index} is not rewritten')
+
+# ----------------------------------------------------------------------
+# Mixed traffic
+# ----------------------------------------------------------------------
+
+MIXED_DSCP = [0, 3, 8, 10, 18, 26, 34, 40, 46, 63]
+
+
+def mixed_types(max_length):
+    """Frame makers, each placed at every segment position."""
+    def tcp(**keywords):
+        return lambda rng: ip_frame(rng, protocol=TCP, dscp=rng.choice(MIXED_DSCP),
+                                    ttl=rng.randrange(1, 256), **keywords)
+
+    def udp(**keywords):
+        return lambda rng: ip_frame(rng, protocol=UDP, dscp=rng.choice(MIXED_DSCP),
+                                    ttl=rng.randrange(1, 256), **keywords)
+
+    def icmp(**keywords):
+        return lambda rng: ip_frame(rng, protocol=ICMP, dscp=rng.choice(MIXED_DSCP),
+                                    ttl=rng.randrange(1, 256), **keywords)
+
+    types = {
+        # Plain and tagged
+        'tcp':                tcp(payload=26, tcp_flags=0x18),
+        'tcp_tagged_scrub':   tcp(tags=1, payload=30, tcp_flags=0xF8),
+        'udp':                udp(payload=40),
+        'udp_tagged':         udp(tags=1, payload=24),
+        'icmp':               icmp(payload=30),
+        # Options
+        'tcp_options_ihl6':   tcp(ihl=6, payload=12, tcp_flags=0x11),
+        'tcp_options_ihl7':   tcp(tags=1, ihl=7, payload=20, tcp_flags=0x58),
+        'udp_options_ihl9':   udp(ihl=9, payload=12),
+        'tcp_options_nop':    tcp(ihl=7, options=bytes([1] * 8), payload=12),
+        # Headers against the window end (62 fits, 66 does not)
+        'tcp_end62':          tcp(ihl=7, payload=4),
+        'tcp_end66':          tcp(ihl=8, payload=4),
+        'tcp_tagged_end62':   tcp(tags=1, ihl=6, payload=4),
+        'tcp_tagged_end66':   tcp(tags=1, ihl=7, payload=4),
+        'udp_end62':          udp(ihl=10, payload=6),
+        'udp_end66':          udp(ihl=11, payload=6),
+        'udp_tagged_end62':   udp(tags=1, ihl=9, payload=6),
+        'udp_tagged_end66':   udp(tags=1, ihl=10, payload=6),
+        'ip_end62':           icmp(tags=1, ihl=11, payload=4),
+        'ip_end66':           icmp(tags=1, ihl=12, payload=4),
+        'ip_untagged_end66':  icmp(ihl=13, payload=4),
+        'ip_ihl15_bad_sum':   icmp(tags=1, ihl=15, payload=4, bad_checksum=True),
+        'tcp_end66_bad_sum':  tcp(ihl=8, payload=4, bad_checksum=True),
+        'slow_short':         tcp(ihl=8, payload=40, length=100),
+        # Frames ending at the last window byte and one beyond
+        'tcp_len64':          tcp(payload=10),
+        'tcp_len65':          tcp(payload=11),
+        'tcp_len64_short':    tcp(payload=30, length=64),
+        'tcp_len65_short':    tcp(payload=30, length=65),
+        'udp_len63_short':    udp(payload=40, length=63),
+        'tcp_len100_short':   tcp(payload=80, length=100),
+        'tl_below_header':    tcp(total_length=16, payload=10),
+        'padded_frame':       udp(tags=1, payload=4, length=80),
+        # Fragments
+        'tcp_fo0_mf':         tcp(fragment=MORE_FRAGMENTS, payload=24),
+        'tcp_fo0_tiny_mf':    tcp(fragment=MORE_FRAGMENTS, total_length=28, payload=24, length=70),
+        'tcp_fo0_tiny':       tcp(fragment=0, total_length=36, payload=24, length=70),
+        'tcp_fo1_mf':         tcp(fragment=MORE_FRAGMENTS | 1, payload=24, l4_header=False),
+        'tcp_fo1':            tcp(fragment=1, payload=40, l4_header=False),
+        'tcp_fo185_mf':       tcp(fragment=MORE_FRAGMENTS | 185, payload=48, l4_header=False),
+        'tcp_fo185':          tcp(tags=1, fragment=185, payload=48, l4_header=False),
+        'udp_fo0_mf':         udp(fragment=MORE_FRAGMENTS, payload=32),
+        'udp_fo1_mf':         udp(fragment=MORE_FRAGMENTS | 1, payload=40, l4_header=False),
+        'udp_fo1':            udp(fragment=1, payload=40, l4_header=False),
+        'udp_fo185_mf':       udp(tags=1, fragment=MORE_FRAGMENTS | 185, payload=40, l4_header=False),
+        'udp_fo185':          udp(fragment=185, payload=40, l4_header=False),
+        # TCP flags
+        'tcp_syn_fin':        tcp(tcp_flags=0x03, payload=10),
+        'tcp_syn':            tcp(tags=1, tcp_flags=0x02, payload=10),
+        'tcp_syn_fin_urg':    tcp(tcp_flags=0x23, tcp_byte12=0x5F, payload=10),
+        # Faults
+        'bad_checksum':       tcp(bad_checksum=True, payload=20),
+        'bad_version6':       tcp(version=6, payload=20),
+        'bad_version0':       tcp(tags=1, version=0, payload=20),
+        'bad_ihl4':           tcp(ihl=4, payload=20),
+        'bad_ihl0':           udp(ihl=0, payload=30),
+        # Not IPv4
+        'ipv6':               lambda rng: other_frame(rng, 0x86DD, 90),
+        'arp_tagged':         lambda rng: other_frame(rng, 0x0806, 64, tags=1),
+        'double_tag':         lambda rng: ip_frame(rng, tags=2, payload=20),
+        'qinq_outer':         lambda rng: ip_frame(rng, tags=1, outer=0x88A8, payload=20),
+        # Runts and long frames
+        'runt_tcp':           tcp(payload=20, length=59),
+        'runt_short':         lambda rng: ip_frame(rng, payload=0, length=rng.choice([14, 17, 33, 48])),
+        'runt_other':         lambda rng: other_frame(rng, 0x86DD, 40),
+        'max_length':         tcp(tags=1, payload=max_length - 58),
+        'max_length_plus1':   tcp(payload=max_length - 53),
+        'long_other':         lambda rng: other_frame(rng, 0x88B5, max_length + 9),
+        'long_short_tl':      udp(payload=max_length + 20, length=max_length + 4),
+    }
+    return types
+
+
+def place_everywhere(rng, stream, makers, copies=8):
+    """Each maker once at every segment position, in random order with gaps."""
+    buckets = {position: [] for position in range(SEGMENTS)}
+    for name, maker in makers.items():
+        for position in range(SEGMENTS):
+            for _ in range(copies // SEGMENTS):
+                buckets[position].append(maker)
+    for bucket in buckets.values():
+        rng.shuffle(bucket)
+    while any(buckets.values()):
+        bucket = buckets[stream.position]
+        if bucket and rng.random() < 0.85:
+            stream.frame(bucket.pop()(rng))
+        else:
+            stream.idle()
+
+
+def case_mixed(name, seed, max_length, min_length, tile_settings, note):
+    rng = random.Random(seed)
+    stream = Stream(rng)
+    stream.idle(3)
+    place_everywhere(rng, stream, mixed_types(max_length))
+
+    # Per-tile configuration, tile 7 written last so the commit follows it
+    writes = [(TOP, MIN_LENGTH, min_length), (TOP, MAX_LENGTH, max_length)]
+    writes += dscp_writes({dscp: (dscp * 7 + 5) % 64 for dscp in MIXED_DSCP})
+    for tile, (ttl_floor, scrub_mask, rules) in enumerate(tile_settings):
+        overrides = {MIXED_DSCP[(tile + offset) % len(MIXED_DSCP)]: (tile * 9 + offset) % 64 for offset in (0, 3)}
+        writes += dscp_writes(overrides, node=tile)
+        writes += tile_writes(tile, ttl_floor, scrub_mask, rules)
+    write_case(name, stream.beats(), writes, note)
+
+
+MIXED1_TILES = [
+    (0x00, 0x000, 0x7F),
+    (0x10, 0xFFF, 0x7F),
+    (0x40, 0x0F3, 0x0F),
+    (0x80, 0xF20, 0x73),
+    (0xFF, 0x0C0, 0x5B),
+    (0x20, 0x811, 0x3C),
+    (0x05, 0x3FF, 0x67),
+    (0x60, 0xA5A, 0x7E),
+]
+
+MIXED2_TILES = [
+    (0x33, 0x0E0, 0x0B),
+    (0x7F, 0x102, 0x70),
+    (0x01, 0xC21, 0x7D),
+    (0xC0, 0x0FF, 0x2E),
+    (0x08, 0x0E3, 0x78),
+    (0x99, 0xFC0, 0x6A),
+    (0x00, 0x004, 0x0C),
+    (0x28, 0x7E7, 0x37),
+]
+
+def case_random(name, seed, segments):
+    """Random frame kinds, departures, gaps and per-tile configuration."""
+    rng = random.Random(seed)
+    max_length = rng.randrange(200, 300)
+    min_length = rng.randrange(40, 64)
+    makers = list(mixed_types(max_length).values())
+    stream = Stream(rng)
+    while len(stream.segments) < segments:
+        kind = rng.random()
+        if kind < 0.80:
+            stream.frame(rng.choice(makers)(rng))
+        elif kind < 0.88:
+            stream.idle(rng.randrange(1, 10))
+        elif kind < 0.92:
+            stream.continuation(rng.randrange(1, 4), end_empty=rng.choice([None, rng.randrange(16)]))
+        elif kind < 0.95:
+            stream.raw(0, sop=rng.randrange(2), eop=1, empty=rng.randrange(16))
+        else:
+            frame = rng.choice(makers)(rng) + junk(rng, 64)
+            stream.frame(frame, open_end=True, segments=rng.randrange(1, 7))
+    writes = [(TOP, MIN_LENGTH, min_length), (TOP, MAX_LENGTH, max_length)]
+    writes += dscp_writes({dscp: rng.randrange(64) for dscp in MIXED_DSCP})
+    for tile in range(model.TILES):
+        writes += dscp_writes({rng.choice(MIXED_DSCP): rng.randrange(64)}, node=tile)
+        writes += tile_writes(tile, rng.randrange(256), rng.randrange(4096), rng.randrange(128))
+    write_case(name, stream.beats(), writes, f'random, MIN_LENGTH {min_length} MAX_LENGTH {max_length}')
+
+def near_miss_types(tags):
+    """Fields one bit or one unit away from each decision."""
+    def tcp(**keywords):
+        keywords.setdefault('tcp_flags', 0x18 | 0x80)
+        keywords.setdefault('tags', tags)
+        return lambda rng: ip_frame(rng, dscp=rng.choice(MIXED_DSCP), ttl=rng.randrange(1, 0x40), **keywords)
+
+    types = {}
+    for bit in range(16):
+        types[f'ethertype_ipv4_bit{bit}'] = tcp(ethertype=0x0800 ^ (1 << bit), payload=12)
+        types[f'tag_bit{bit}'] = tcp(tags=1, outer=0x8100 ^ (1 << bit), payload=12)
+    for bit in range(8):
+        types[f'protocol_tcp_bit{bit}'] = tcp(protocol=TCP ^ (1 << bit), payload=20)
+        types[f'protocol_udp_bit{bit}'] = tcp(protocol=UDP ^ (1 << bit), payload=20)
+    for bit in range(1, 13):
+        types[f'tcp_fo_bit{bit}'] = tcp(fragment=(MORE_FRAGMENTS if bit % 2 else 0) | (1 << bit), payload=30)
+    for bit in (0, 2, 4, 7, 12):
+        types[f'udp_fo_bit{bit}'] = lambda rng, bit=bit: ip_frame(rng, tags=tags, protocol=UDP, fragment=1 << bit,
+                                                                  payload=30)
+    for version in (0, 5, 6, 12):
+        types[f'version{version}'] = tcp(version=version, payload=12)
+    for ihl in (4, 5, 6):
+        types[f'ihl{ihl}'] = tcp(ihl=ihl, payload=12)
+    types['tl_header_minus1'] = tcp(total_length=19, payload=30)
+    types['tl_header'] = tcp(total_length=20, payload=30, length=66)
+    types['tiny_19'] = tcp(fragment=MORE_FRAGMENTS, total_length=39, payload=30, length=70)
+    types['tiny_20'] = tcp(fragment=MORE_FRAGMENTS, total_length=40, payload=30, length=70)
+    types['ttl_floor_minus1'] = lambda rng: ip_frame(rng, tags=tags, ttl=0x3F, payload=12)
+    types['ttl_floor'] = lambda rng: ip_frame(rng, tags=tags, ttl=0x40, payload=12)
+    types['ttl_floor_plus1'] = lambda rng: ip_frame(rng, tags=tags, ttl=0x41, payload=12)
+    types['length_min_minus1'] = tcp(payload=5 - 4 * tags)
+    types['length_min'] = tcp(payload=6 - 4 * tags)
+    types['expected_minus1'] = tcp(payload=60, length=113 + 4 * tags)
+    types['expected'] = tcp(payload=60, length=114 + 4 * tags)
+    for flag in range(8):
+        types[f'tcp_flag{flag}_syn_fin'] = tcp(tcp_flags=(1 << flag) | 0x03, payload=12)
+    return types
+
+
+def case_near_miss(name, seed, tags):
+    rng = random.Random(seed)
+    stream = Stream(rng)
+    place_everywhere(rng, stream, near_miss_types(tags))
+    writes = [(TOP, MIN_LENGTH, 60)]
+    writes += dscp_writes({dscp: (dscp + 21) % 64 for dscp in MIXED_DSCP})
+    writes += [(ALL, TTL_FLOOR, 0x40), (ALL, SCRUB_MASK, 0xFFF), (ALL, RULES, 0x7F)]
+    write_case(name, stream.beats(), writes, f'fields one step from each decision, every position, {tags} tags')
+
+# ----------------------------------------------------------------------
+# Bus protocol departures
+# ----------------------------------------------------------------------
+
+
+def case_protocol():
+    rng = random.Random(3003)
+    stream = Stream(rng)
+
+    def normal():
+        return ip_frame(rng, tags=rng.randrange(2), ttl=rng.randrange(1, 40), payload=rng.randrange(10, 70),
+                        tcp_flags=0x18 | rng.choice([0, 0x80, 0x20]))
+
+    def runt(length=None):
+        return ip_frame(rng, payload=0, length=length or rng.randrange(1, 17))
+
+    for position in range(SEGMENTS):
+        # Orphans after an end, one with its own end flag
+        stream.align(position)
+        stream.frame(normal())
+        stream.continuation(1 + position % 3)
+        stream.continuation(1, end_empty=rng.randrange(16))
+        stream.idle(rng.randrange(3))
+
+        # Flags on idle segments
+        stream.raw(0, sop=1)
+        stream.raw(0, eop=1, empty=3)
+        stream.raw(0, sop=1, eop=1)
+        stream.frame(normal())
+
+        # Start inside an open packet, cut after 1 to 6 segments
+        cut = 1 + (position % 6)
+        stream.align(position)
+        stream.frame(normal() + junk(rng, 96), open_end=True, segments=cut)
+        stream.frame(normal())
+
+        # Idle gaps and idle beats
+        stream.idle(rng.randrange(1, 12))
+
+    # Many starts in a beat: eight and then five runts, runts among frames
+    stream.finish_beat()
+    for _ in range(SEGMENTS):
+        stream.frame(runt())
+    for _ in range(5):
+        stream.frame(runt())
+    for position in range(SEGMENTS):
+        stream.align(position)
+        stream.frame(runt(rng.randrange(17, 48)))
+        stream.frame(runt())
+        stream.frame(normal())
+        stream.frame(runt())
+    stream.idle(SEGMENTS * 2)
+
+    # A start inside an open packet at a beat edge, and a lone start segment
+    stream.align(7)
+    stream.frame(normal() + junk(rng, 40), open_end=True, segments=1)
+    stream.frame(normal())
+    stream.frame(normal())
+    stream.idle(5)
+
+    writes = dscp_writes({dscp: 63 - dscp for dscp in range(0, 64, 7)})
+    writes += [(ALL, SCRUB_MASK, 0x0A0), (ALL, RULES, 0x7F), (7, TTL_FLOOR, 0x30)]
+    write_case('protocol', stream.beats(), writes, 'orphans, idle flags, cut packets, runts, gaps')
+
+# ----------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------
+
+
+def core_reset_writes():
+    writes = dscp_writes({dscp: (dscp + 9) % 64 for dscp in MIXED_DSCP})
+    writes += [(ALL, SCRUB_MASK, 0x0E0), (ALL, RULES, 0x7F), (ALL, TTL_FLOOR, 0x48)]
+    writes += [(TOP, MIN_LENGTH, 56), (7, TTL_FLOOR, 0x50)]
+    return writes
+
+
+def short_traffic(rng, stream, count):
+    for _ in range(count):
+        kind = rng.randrange(7)
+        if kind == 0:
+            frame = ip_frame(rng, payload=10, length=rng.randrange(20, 55))
+        elif kind == 1:
+            frame = ip_frame(rng, tags=1, payload=20, bad_checksum=True)
+        elif kind == 2:
+            frame = ip_frame(rng, tcp_flags=0x03, payload=10)
+        elif kind == 3:
+            frame = ip_frame(rng, ihl=7, ttl=3, dscp=rng.choice(MIXED_DSCP), payload=20)
+        else:
+            frame = ip_frame(rng, tags=rng.randrange(2), ttl=rng.randrange(1, 60), dscp=rng.choice(MIXED_DSCP),
+                             tcp_flags=0x18 | rng.choice([0x80, 0x40, 0x20]), payload=rng.randrange(10, 90))
+        stream.frame(frame)
+        stream.idle(rng.randrange(3))
+
+
+def case_core_reset():
+    writes = core_reset_writes()
+
+    # Before the reset: faults, then a loop of long frames, 47 beats
+    rng = random.Random(4001)
+    stream = Stream(rng)
+    short_traffic(rng, stream, 40)
+    stream.finish_beat()
+    prefix = len(stream.segments) // SEGMENTS
+    for _ in range(4):
+        stream.frame(ip_frame(rng, tags=1, ttl=7, dscp=10, payload=1504 - 58, tcp_flags=0x98))
+    beats = stream.beats()
+    assert len(beats) == prefix + 47
+    write_case('core_reset_a', beats, writes, f'loop from beat {prefix}')
+    with open(HERE / 'core_reset_a.loop', 'w') as file:
+        file.write(f'{prefix}\n')
+
+    # After the reset, default configuration: the tail of a cut frame first
+    rng = random.Random(4002)
+    stream = Stream(rng)
+    stream.continuation(3, end_empty=5)
+    stream.idle(1)
+    stream.frame(ip_frame(rng, ttl=2, dscp=10, payload=10, tcp_flags=0x98))
+    short_traffic(rng, stream, 30)
+    write_case('core_reset_b', stream.beats(), [], 'default configuration, cut frame tail')
+
+    # After the next commit
+    rng = random.Random(4003)
+    stream = Stream(rng)
+    short_traffic(rng, stream, 30)
+    write_case('core_reset_c', stream.beats(), writes, 'configuration committed again')
+
+# ----------------------------------------------------------------------
+# Commit switching between two configurations
+# ----------------------------------------------------------------------
+
+
+def commit_writes(base, shift, scrub):
+    writes = [(TOP, MIN_LENGTH, 40)]
+    writes += dscp_writes({dscp: (dscp + shift) % 64 for dscp in MIXED_DSCP})
+    for tile in range(model.TILES):
+        writes += [(tile, SCRUB_MASK, scrub ^ tile), (tile, RULES, 0x7F)]
+    writes += [(tile, TTL_FLOOR, base + tile) for tile in range(model.TILES)]
+    return writes
+
+
+def case_commit():
+    rng = random.Random(5005)
+    stream = Stream(rng)
+    for _ in range(230):
+        kind = rng.randrange(10)
+        dscp = rng.choice(MIXED_DSCP)
+        if kind < 4:
+            frame = ip_frame(rng, protocol=UDP, ttl=rng.randrange(1, 0x30), dscp=dscp, payload=rng.randrange(0, 7))
+        elif kind < 9:
+            frame = ip_frame(rng, tags=rng.randrange(2), ttl=rng.randrange(1, 0x30), dscp=dscp,
+                             tcp_flags=0x18 | 0xC0, tcp_byte12=0x5F, payload=rng.randrange(0, 20))
+        else:
+            frame = ip_frame(rng, ttl=rng.randrange(1, 0x30), dscp=dscp, payload=8, bad_checksum=True)
+        stream.frame(frame)
+        if rng.random() < 0.1:
+            stream.idle()
+    beats = stream.beats()
+    first = write_case('commit_a', beats, commit_writes(0x30, 1, 0x0F0), 'first configuration')
+    second = write_case('commit_b', beats, commit_writes(0x50, 2, 0xF0F), 'second configuration')
+    if first != second:
+        raise ValueError('commit cases must count alike')
+
+    # Every surviving frame must differ between the two
+    tx_a = read_tx('commit_a')
+    tx_b = read_tx('commit_b')
+    for index, (line_a, line_b) in enumerate(zip(tx_a, tx_b)):
+        value_a = int(line_a, 16)
+        value_b = int(line_b, 16)
+        if value_a >> 1024 != value_b >> 1024:
+            raise ValueError(f'commit beat {index}: flags differ between configurations')
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+
+def main():
+    case_workload()
+    case_mixed('mixed1', 2001, 300, 60, MIXED1_TILES, 'every frame kind at every position')
+    case_mixed('mixed2', 2002, 200, 48, MIXED2_TILES, 'second configuration')
+    case_random('mixed3', 2003, 3400)
+    case_near_miss('mixed4', 2004, 0)
+    case_near_miss('mixed5', 2005, 1)
+    case_protocol()
+    case_core_reset()
+    case_commit()
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
