@@ -1090,6 +1090,8 @@ module tufa_hnf_tb;
   // Run: mixed traffic and bus protocol departures
   // ------------------------------------------------------------------
   task automatic test_mixed();
+    string step_cases [4];
+    step_cases = '{"step_ttl", "step_dscp", "step_scrub", "step_nop"};
     reset_all();
     run_case("mixed1");
     reset_all();
@@ -1100,11 +1102,23 @@ module tufa_hnf_tb;
     run_case("mixed4");
     reset_all();
     run_case("mixed5");
+
+    // Each rewrite step as the only change, and checksum tree corners
+    reset_all();
+    run_case("steps");
+    reset_all();
+    run_case("corners");
+    foreach (step_cases[index]) begin
+      reset_all();
+      run_case(step_cases[index]);
+    end
   endtask
 
   task automatic test_protocol();
     reset_all();
     run_case("protocol");
+    reset_all();
+    run_case("cuts");
   endtask
 
   // ------------------------------------------------------------------
@@ -1325,6 +1339,7 @@ module tufa_hnf_tb;
     int          switches;
     logic [47:0] held [COUNTERS];
     logic [47:0] again [COUNTERS];
+    bit          advanced;
 
     unmapped_tile = '{'h043, 'h07F, 'h083, 'h09F, 'h0A0, 'h0FF, 'h100, 'h1FF};
     unmapped_top = '{'h004, 'h00F, 'h013, 'h01F, 'h020, 'h1FF};
@@ -1559,6 +1574,21 @@ module tufa_hnf_tb;
     check_counters(total, $sformatf("case commit_a, %0d passes", play_loop + 1));
     if (held[59] >= total[59])
       fail($sformatf("tile 7 BAD_CHECKSUM did not advance after the held snapshot (%0d, end %0d)", held[59], total[59]));
+
+    // Every tile and the top counted on after the held snapshot
+    for (int counter = 0; counter < COUNTERS; counter++)
+      if (held[counter] > total[counter])
+        fail($sformatf("counter %s snapshot %0d in traffic is above its final value %0d", counter_name(counter),
+                       held[counter], total[counter]));
+    for (int node = 0; node < 9; node++) begin
+      advanced = 1'b0;
+      for (int counter = 8 * node; counter < 8 * node + 8 && counter < COUNTERS; counter++)
+        if (held[counter] < total[counter])
+          advanced = 1'b1;
+      if (!advanced)
+        fail($sformatf("no counter of %s advanced after the held snapshot, so its snapshot was not tested",
+                       node == TOP_NODE ? "the top" : $sformatf("tile %0d", node)));
+    end
   endtask
 
   // ------------------------------------------------------------------

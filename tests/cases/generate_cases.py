@@ -65,7 +65,8 @@ def ethernet(rng, tags=0, ethertype=0x0800, outer=0x8100):
 
 def ip_frame(rng, tags=0, ethertype=0x0800, version=4, ihl=5, options=None, dscp=None, ecn=None,
              total_length=None, fragment=DONT_FRAGMENT, ttl=None, protocol=TCP, tcp_flags=0x10,
-             tcp_byte12=None, payload=8, bad_checksum=False, length=None, l4_header=True, outer=0x8100):
+             tcp_byte12=None, payload=8, bad_checksum=False, length=None, l4_header=True, outer=0x8100,
+             addresses=None):
     """Ethernet and IPv4 frame with right checksums unless asked otherwise."""
     layer2 = ethernet(rng, tags, ethertype, outer)
     layer3 = len(layer2)
@@ -77,7 +78,10 @@ def ip_frame(rng, tags=0, ethertype=0x0800, version=4, ihl=5, options=None, dscp
     header[6:8] = fragment.to_bytes(2, 'big')
     header[8] = rng.randrange(1, 256) if ttl is None else ttl
     header[9] = protocol
-    header[12:20] = bytes([10, rng.randrange(256), rng.randrange(256), 1, 172, 16, rng.randrange(256), 2])
+    if addresses is None:
+        header[12:20] = bytes([10, rng.randrange(256), rng.randrange(256), 1, 172, 16, rng.randrange(256), 2])
+    else:
+        header[12:20] = junk(rng, 8)
     if header_length > 20:
         header[20:] = options if options is not None else option_bytes(rng, header_length - 20)
 
@@ -507,6 +511,245 @@ def case_near_miss(name, seed, tags):
     write_case(name, stream.beats(), writes, f'fields one step from each decision, every position, {tags} tags')
 
 # ----------------------------------------------------------------------
+# Header words and checksums
+# ----------------------------------------------------------------------
+
+
+def layer3_of(frame):
+    return 18 if frame[12:14] == b'\x81\x00' else 14
+
+
+def header_words(frame, layer3=None, ihl=None):
+    layer3 = layer3_of(frame) if layer3 is None else layer3
+    ihl = frame[layer3] & 0x0F if ihl is None else ihl
+    return [(frame[layer3 + 2 * index] << 8) | frame[layer3 + 2 * index + 1] for index in range(2 * ihl)]
+
+
+def fix_header_checksum(frame, window=None):
+    """Writes the right header checksum of the window into the frame."""
+    window = frame if window is None else window
+    layer3 = layer3_of(frame)
+    words = header_words(window, layer3, frame[layer3] & 0x0F)
+    words[5] = 0
+    value = ~model.ones_complement_sum(words) & 0xFFFF
+    frame[layer3 + 10:layer3 + 12] = value.to_bytes(2, 'big')
+    if window is not frame:
+        window[layer3 + 10:layer3 + 12] = value.to_bytes(2, 'big')
+
+
+def ones_checksum(frame):
+    """Sets the identification so that the right header checksum is 0xFFFF."""
+    frame = bytearray(frame)
+    layer3 = layer3_of(frame)
+    words = header_words(frame, layer3)
+    words[2] = 0
+    words[5] = 0
+    rest = model.ones_complement_sum(words)
+    frame[layer3 + 4:layer3 + 6] = (~rest & 0xFFFF).to_bytes(2, 'big')
+    frame[layer3 + 10:layer3 + 12] = b'\xff\xff'
+    if model.ones_complement_sum(header_words(frame, layer3)) != 0xFFFF:
+        raise ValueError('header checksum 0xFFFF is not right')
+    return bytes(frame)
+
+
+def with_protocol(frame, protocol):
+    frame = bytearray(frame)
+    frame[layer3_of(frame) + 9] = protocol
+    fix_header_checksum(frame)
+    return bytes(frame)
+
+# ----------------------------------------------------------------------
+# Checksum tree corners
+# ----------------------------------------------------------------------
+# The parser tests the carry-save sum and carry words of its header tree
+# without an adder. These headers drive the tree to an all-ones carry word
+# with a wrong and with a right checksum. They were solved against the
+# tree shape with an SMT solver, and tree_sums() repeats the reduction so
+# that a header that no longer reaches the corner fails here.
+
+TREE_HEADERS = [
+    (0, 'bad',   '4cef 007e 8165 4000 f601 eedf effe 74dd 64ff cadf cdaf f72e f8fe 8e70 fa69 8ec8 ffe7 f2fb '
+                 'e673 ecfb f863 feeb e75f fd0e'),
+    (0, 'bad',   '4cdf 011f a6dd 4000 ef01 e3cd d3bf bbb7 beff ef7f 8fff cffb affb 6bfc 5bfc effc cff9 d7fc '
+                 'dff0 e7fa e7b8 cff9 cefd fddc'),
+    (0, 'right', '4c7e 0033 6506 4000 ff01 87f9 8caf f7ff 86af e40f ecad bd3d f0bb 2dbf 393f 2e7d cc7c dc6a '
+                 '8c6c 184b 196b 9cfa e7b5 7bff'),
+    (0, 'right', '4cec 00d9 7b21 4000 b901 111c b19a 3be8 7179 ff46 f9c3 b9e7 33bf da23 a913 cc0e 94df 96df '
+                 'b697 f639 ff16 f4b9 fd7c ce27'),
+    (1, 'bad',   '4be0 011e 95ab 4000 ff01 ffff ffdf fbbb fbff ffff ffbf 5ffd 5ffc fffc ebf9 e1be f7bf 42f4 '
+                 '44f4 fbe4 fff8 fdc1'),
+    (1, 'bad',   '4bfb 010b f3d5 4000 bc01 dda4 9a22 fdf9 f993 ffd7 fbb5 f7df f71f ffdf dfff ffff ef9f fe9f '
+                 'beff fd9f df7f 7eff'),
+    (1, 'right', '4b9f 0109 79c2 4000 bd01 7dfe 3f76 bdee b4eb e8ee b7c1 de9d 88bd 061a 9aff bcae 382a bd5d '
+                 '7d1c 7d3f b9cf fcbb'),
+    (1, 'right', '4bcf 00ff 4a7b 4000 d101 dffa d3fe afff efff efdf 7fff a67f 977c 9ffd ffff 6fff 7ffe bcff '
+                 'a4fb a1fe edf6 d3f2'),
+]
+
+TREE_FIRST_WORD = 7
+TREE_LOW_WORDS  = 13
+
+
+def rotate_left(value):
+    return ((value << 1) | (value >> 15)) & 0xFFFF
+
+
+def carry_save(words):
+    level = list(words)
+    while len(level) > 2:
+        groups = len(level) // 3
+        following = []
+        for group in range(groups):
+            a, b, c = level[3 * group:3 * group + 3]
+            following += [a ^ b ^ c, rotate_left((a & b) | (a & c) | (b & c))]
+        level = following + level[3 * groups:]
+    return level[0], level[1] if len(level) > 1 else 0
+
+
+def tree_sums(window):
+    """Sum and carry words of the parser's header checksum tree."""
+    layer3 = layer3_of(window)
+    first = layer3 // 2
+    last = first + 2 * (window[layer3] & 0x0F)
+    words = []
+    for word in range(TREE_FIRST_WORD, model.WINDOW_BYTES // 2):
+        value = (window[2 * word] << 8) | window[2 * word + 1]
+        words.append(value if first <= word < last else 0)
+    low = carry_save(words[:TREE_LOW_WORDS])
+    high = carry_save(words[TREE_LOW_WORDS:])
+    return carry_save([low[0], low[1], high[0], high[1]])
+
+
+def tree_frame(rng, tags, verdict, text):
+    words = [int(word, 16) for word in text.split()]
+    header = b''.join(word.to_bytes(2, 'big') for word in words)
+    layer2 = ethernet(rng, tags)
+    frame = layer2 + header
+    frame += junk(rng, len(layer2) + words[1] - len(frame))
+    total, carry = tree_sums(frame[:model.WINDOW_BYTES])
+    right = model.ones_complement_sum(words) == 0xFFFF
+    if carry != 0xFFFF or right != (verdict == 'right') or right != (total in (0, 0xFFFF)):
+        raise ValueError(f'tree header {text[:9]} gives sum {total:04x} carry {carry:04x}')
+    return frame
+
+# ----------------------------------------------------------------------
+# Single rewrite steps
+# ----------------------------------------------------------------------
+# Every step is made the only change of a frame, in the frame or in the
+# configuration, since a step that rides along with another is written
+# even when its own decision is wrong.
+
+STEP_FLOOR       = 0x40
+STEP_SCRUB       = 0x9C3
+STEP_SCRUB_FLAGS = STEP_SCRUB & 0xFF
+STEP_SCRUB_LOW   = STEP_SCRUB >> 8
+STEP_DSCP_SAME   = [0, 8, 34, 48]
+STEP_DSCP_MOVED  = [1, 5, 10, 18, 26, 46, 63]
+STEP_KINDS       = ['ttl', 'dscp', 'scrub', 'nop']
+
+
+def step_map():
+    return {dscp: (dscp * 3 + 7) % 64 for dscp in STEP_DSCP_MOVED}
+
+
+def step_frame(rng, changes, checksum_ones=False, tcp_check=None):
+    """IPv4 frame whose rewrite changes the steps in changes and no other."""
+    tags = rng.randrange(2)
+    protocol = TCP if 'scrub' in changes or tcp_check is not None else rng.choice([TCP, TCP, UDP, ICMP])
+    if protocol == TCP:
+        ihl = rng.choice([5, 6, 7] if tags == 0 else [5, 6])
+    elif protocol == UDP:
+        ihl = rng.choice([5, 6, 8, 10] if tags == 0 else [5, 7, 9])
+    else:
+        ihl = rng.choice([5, 6, 9, 12] if tags == 0 else [5, 8, 11])
+    if 'nop' in changes and ihl == 5:
+        ihl = 6
+    count = 4 * ihl - 20
+    options = option_bytes(rng, count) if 'nop' in changes and count else bytes([1] * count)
+    dscp = rng.choice(STEP_DSCP_MOVED if 'dscp' in changes else STEP_DSCP_SAME)
+    ttl = rng.randrange(1, STEP_FLOOR) if 'ttl' in changes else rng.randrange(STEP_FLOOR, 256)
+
+    # TCP bits, one of them scrubbed or none, never SYN with FIN
+    flags = rng.randrange(256) & ~STEP_SCRUB_FLAGS
+    low = rng.randrange(16) & ~STEP_SCRUB_LOW
+    if 'scrub' in changes:
+        if rng.randrange(3):
+            flags |= 1 << rng.choice([bit for bit in range(8) if STEP_SCRUB_FLAGS >> bit & 1])
+        else:
+            low |= 1 << rng.choice([bit for bit in range(4) if STEP_SCRUB_LOW >> bit & 1])
+    if flags & 0x03 == 0x03:
+        flags &= ~0x01
+    frame = ip_frame(rng, tags=tags, ihl=ihl, options=options, dscp=dscp, ttl=ttl, protocol=protocol,
+                     tcp_flags=flags, tcp_byte12=0x50 | low, payload=rng.randrange(20, 60),
+                     fragment=rng.choice([DONT_FRAGMENT, 0]), addresses='random')
+    if tcp_check is not None:
+        frame = bytearray(frame)
+        layer4 = layer3_of(frame) + 4 * ihl
+        frame[layer4 + 16:layer4 + 18] = tcp_check.to_bytes(2, 'big')
+        frame = bytes(frame)
+    return ones_checksum(frame) if checksum_ones else frame
+
+
+def step_types():
+    types = {}
+    for changes in [(), ('ttl',), ('dscp',), ('scrub',), ('nop',), tuple(STEP_KINDS)]:
+        name = '_'.join(changes) or 'none'
+        types[name] = lambda rng, changes=changes: step_frame(rng, changes)
+        types[name + '_ffff'] = lambda rng, changes=changes: step_frame(rng, changes, checksum_ones=True)
+    for value in (0x0000, 0xFFFF):
+        types[f'scrub_tcp_{value:04x}'] = lambda rng, value=value: step_frame(rng, ('scrub',), tcp_check=value)
+        types[f'none_tcp_{value:04x}'] = lambda rng, value=value: step_frame(rng, (), tcp_check=value)
+    return types
+
+
+def corner_types():
+    types = {}
+    for index, (tags, verdict, text) in enumerate(TREE_HEADERS):
+        types[f'tree{index}_{verdict}'] = lambda rng, tags=tags, verdict=verdict, text=text: \
+            tree_frame(rng, tags, verdict, text)
+
+    # Protocols one bit from TCP and UDP, long enough to be parsed
+    for bit in range(8):
+        for protocol in (TCP, UDP):
+            types[f'protocol{protocol}_bit{bit}'] = lambda rng, protocol=protocol, bit=bit: with_protocol(
+                step_frame(rng, ('scrub',)) if rng.randrange(2) else
+                ip_frame(rng, tags=rng.randrange(2), tcp_flags=0x03 | STEP_SCRUB_FLAGS, payload=20,
+                         addresses='random'),
+                protocol ^ (1 << bit))
+    return types
+
+
+def step_writes(rules):
+    writes = dscp_writes(step_map())
+    writes += [(ALL, TTL_FLOOR, STEP_FLOOR), (ALL, SCRUB_MASK, STEP_SCRUB), (ALL, RULES, rules)]
+    return writes
+
+
+def case_steps():
+    rng = random.Random(6006)
+    stream = Stream(rng)
+    place_everywhere(rng, stream, step_types(), copies=16)
+    write_case('steps', stream.beats(), step_writes(0x7F), 'each rewrite step alone')
+
+    rng = random.Random(6007)
+    stream = Stream(rng)
+    place_everywhere(rng, stream, corner_types())
+    write_case('corners', stream.beats(), step_writes(0x7F), 'checksum tree corners, protocols one bit from TCP and UDP')
+
+    # One step enabled in every tile, frames that every step would change
+    for step, kind in enumerate(STEP_KINDS):
+        rng = random.Random(6100 + step)
+        stream = Stream(rng)
+        makers = {
+            'all':      lambda rng: step_frame(rng, STEP_KINDS),
+            'all_ffff': lambda rng: step_frame(rng, STEP_KINDS, checksum_ones=True),
+            'own':      lambda rng, kind=kind: step_frame(rng, (kind,)),
+            'none':     lambda rng: step_frame(rng, ()),
+        }
+        place_everywhere(rng, stream, makers, copies=16)
+        write_case(f'step_{kind}', stream.beats(), step_writes(0x70 | (1 << step)), f'only the {kind} step enabled')
+
+# ----------------------------------------------------------------------
 # Bus protocol departures
 # ----------------------------------------------------------------------
 
@@ -569,6 +812,49 @@ def case_protocol():
     writes = dscp_writes({dscp: 63 - dscp for dscp in range(0, 64, 7)})
     writes += [(ALL, SCRUB_MASK, 0x0A0), (ALL, RULES, 0x7F), (7, TTL_FLOOR, 0x30)]
     write_case('protocol', stream.beats(), writes, 'orphans, idle flags, cut packets, runts, gaps')
+
+
+def case_cuts():
+    """Windows that end at a cut or skip an idle lane, with header bytes there."""
+    rng = random.Random(3004)
+    stream = Stream(rng)
+    for copy in range(2):
+        for position in range(SEGMENTS):
+            for lane, idle in [(1, False), (2, False), (3, False), (2, True), (3, True)]:
+                tags = rng.randrange(2)
+                ihl = 11 if tags else 12
+                protocol = rng.choice([ICMP, ICMP, TCP])
+                layer4 = 20 if protocol == TCP else 0
+                payload = rng.randrange(40, 90)
+                total_length = 4 * ihl + layer4 + payload - (16 if idle else 0)
+                frame = bytearray(ip_frame(rng, tags=tags, ihl=ihl, protocol=protocol, payload=payload,
+                                           total_length=total_length, ttl=rng.randrange(1, 256),
+                                           dscp=rng.choice(STEP_DSCP_SAME + STEP_DSCP_MOVED), addresses='random'))
+
+                # Header checksum as the window reads it, with zeros from the lane on
+                window = bytearray(frame[:model.WINDOW_BYTES])
+                stop = SEGMENT_BYTES * (lane + 1) if idle else model.WINDOW_BYTES
+                window[SEGMENT_BYTES * lane:stop] = bytes(stop - SEGMENT_BYTES * lane)
+                fix_header_checksum(frame, window)
+
+                stream.align(position)
+                if idle:
+                    # The lane's bytes never reach the bus; the packet goes on after the idle segment
+                    sent = frame[:SEGMENT_BYTES * lane] + frame[SEGMENT_BYTES * (lane + 1):]
+                    count = (len(sent) + SEGMENT_BYTES - 1) // SEGMENT_BYTES
+                    for index in range(count):
+                        if index == lane:
+                            stream.idle()
+                        chunk = sent[SEGMENT_BYTES * index:SEGMENT_BYTES * (index + 1)]
+                        end = index == count - 1
+                        empty = SEGMENT_BYTES - len(chunk) if end else rng.randrange(16)
+                        stream.raw(1, int(index == 0), int(end), empty, chunk + junk(rng, SEGMENT_BYTES - len(chunk)))
+                else:
+                    stream.frame(bytes(frame), open_end=True, segments=lane)
+                    stream.frame(ip_frame(rng, tags=rng.randrange(2), ttl=rng.randrange(1, 256),
+                                          payload=rng.randrange(30, 60), addresses='random'))
+                stream.idle(rng.randrange(3))
+    write_case('cuts', stream.beats(), step_writes(0x7F), 'windows cut by a start or with an idle lane')
 
 # ----------------------------------------------------------------------
 # Core reset
@@ -662,6 +948,12 @@ def case_commit():
         stream.frame(frame)
         if rng.random() < 0.1:
             stream.idle()
+
+    # Drops in every tile and runts, so that every snapshot group counts on
+    for position in range(SEGMENTS):
+        stream.align(position)
+        stream.frame(ip_frame(rng, tags=position % 2, ttl=rng.randrange(1, 0x30), payload=8, bad_checksum=True))
+        stream.frame(ip_frame(rng, payload=0, length=rng.randrange(17, 40)))
     beats = stream.beats()
     first = write_case('commit_a', beats, commit_writes(0x30, 1, 0x0F0), 'first configuration')
     second = write_case('commit_b', beats, commit_writes(0x50, 2, 0xF0F), 'second configuration')
@@ -689,7 +981,9 @@ def main():
     case_random('mixed3', 2003, 3400)
     case_near_miss('mixed4', 2004, 0)
     case_near_miss('mixed5', 2005, 1)
+    case_steps()
     case_protocol()
+    case_cuts()
     case_core_reset()
     case_commit()
     return 0
