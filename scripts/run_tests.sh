@@ -53,10 +53,11 @@ check bench_tile     signoff_check run signoff/hnf_tile.toml -j "$threads" --onl
 # Flow through global placement
 # ----------------------------------------------------------------------
 
-check flow_tile      make -s THREADS="$threads" ci-flow
-check floorplan      make -s floorplan-check
-check early_tile     signoff_check run signoff/hnf_tile.toml -j "$threads" --early build/hnf_tile/3_gpl.odb --out build/signoff/ci_tile_early
+check flow_tile      make -s -f flow/flow.mk THREADS="$threads" hnf_tile-gate
+check early_tile     signoff_check run signoff/hnf_tile.toml -j "$threads" --early build/hnf_tile/placed.odb --out build/signoff/ci_tile_early
+check flow_top       make -s -f flow/flow.mk THREADS="$threads" tufa_hnf-scan
 check early_top      signoff_check run signoff/tufa_hnf.toml -j "$threads" --early build/tufa_hnf/1_synth.v --out build/signoff/ci_top_early
+check floorplan      env HNF_CHECK_TUFA_HNF=build/tufa_hnf/scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------
 # Summary

@@ -29,3 +29,58 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ---- Port budgets ----
+# The top leaves the tile 40% of each period on its side of every port
+[[timing.port]]
+name = "win_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5334]
+
+[[timing.port]]
+name = "core_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5334]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5334]
+
+[[timing.port]]
+name = "rw_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.5334]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5334]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.5334]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.9999]
+output_ns = [0.0, 1.9999]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -37,3 +37,26 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ---- Port budgets beyond the specification's modes ----
+[[timing.port]]
+name = "scan_phase*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.3556]
+
+[[timing.port]]
+name = "scan_phase*"
+modes = ["shift"]
+output_ns = [0.0, 0.3333]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.333]
+output_ns = [0.0, 1.333]

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------
+# clocks.sdc
+# Top clocks, shift phases, derates, modes and crossings
+# ----------------------------------------------------------------------
+
+set_units -time ps -capacitance fF
+
+# ----------------------------------------------------------------------
+# Core and ring clocks
+# ----------------------------------------------------------------------
+
+if {$timing_mode ne "shift"} {
+    create_clock -name core_clk -period 889.0  [get_ports clk]
+    create_clock -name ring_clk -period 4000.0 [get_ports ring_clk]
+    set_clock_uncertainty -setup 26.7  [get_clocks core_clk]
+    set_clock_uncertainty -setup 120.0 [get_clocks ring_clk]
+}
+
+# ----------------------------------------------------------------------
+# Test clock and shift phases
+# ----------------------------------------------------------------------
+
+# Phase g is one pulse of the test clock in every four, passed by the clock
+# gate whose enable decodes a count of g. Each phase clock is generated on
+# the output of its gate, found by the gate index in its instance name.
+if {$timing_mode in {shift flow}} {
+    create_clock -name test_clk -period 833.3 [get_ports test_clk]
+    set_clock_uncertainty -setup 25.0 [get_clocks test_clk]
+
+    foreach gate [get_cells -filter "ref_name =~ ICG*" *u_phase_gate*] {
+        regexp {\[([0-3])\]} [get_full_name $gate] -> phase
+        set edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 2}] [expr {2 * $phase + 9}]]
+        create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -master_clock test_clk \
+            -edges $edges [get_pins -of_objects $gate -filter "direction == output"]
+        set_clock_uncertainty -setup 100.0 [get_clocks shift_clk$phase]
+    }
+}
+
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# ----------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Test mode with scan enable selects the shift phases at the clock muxes
+# and SI at every scan flop. Outside shift the test clock is stopped low.
+switch $timing_mode {
+    func {
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_clk]
+    }
+    capture {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_clk]
+    }
+    shift {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+}
+
+# The flow times every clock at once, with test mode free. Functional and
+# test clocks then meet only behind the clock muxes, whose select changes
+# while the clocks are stopped, so no gating check is inferred there.
+if {$timing_mode eq "flow"} {
+    set_clock_groups -physically_exclusive \
+        -group [get_clocks {core_clk ring_clk}] \
+        -group [get_clocks {test_clk shift_clk*}]
+    set_disable_inferred_clock_gating [get_cells -filter "ref_name =~ AO22*" {*u_core_mux* *u_ring_mux*}]
+}
+
+# ----------------------------------------------------------------------
+# Ring and core crossings
+# ----------------------------------------------------------------------
+
+# Ring and core clocks are asynchronous. Configuration crosses through a
+# qualified shadow-to-active copy and the handshakes through two-flop
+# synchronizers, so each path is bounded to one core period and its hold
+# check is removed.
+if {$timing_mode ne "shift"} {
+    set_max_delay 889.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    set_max_delay 889.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}
+
+# ----------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------
+
+# Both resets are asynchronous pins that reach only the first stage of
+# their synchronizers. The bound keeps the pins' wires short, and the hold
+# check is removed because the arrival is unrelated to any clock edge.
+set_max_delay 889.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ----------------------------------------------------------------------
+# Paths between shift groups
+# ----------------------------------------------------------------------
+
+# Every tile input is sampled by a scan flop inside the tile, so the tile
+# pins stand for those flops' D pins.
+if {$timing_mode in {shift flow}} {
+    set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
+    set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == hnf_tile"] \
+        -filter "direction == input && name !~ scan_* && name != clk && name != ring_clk"]
+    set scan_data_pins [concat $scan_data_pins $tile_pins]
+
+    foreach launch {0 1 2 3} {
+        foreach capture {0 1 2 3} {
+            if {$launch == $capture} continue
+            # The ASAP7 scan flop keeps an unconditioned setup and hold check
+            # on D beside those conditioned on SE low, so a functional path
+            # between groups is timed at one shift phase, 833 ps. In shift
+            # every scan flop takes SI, no chain crosses groups, and the
+            # shift simulation covers these paths.
+            set_false_path -from [get_clocks shift_clk$launch] -through $scan_data_pins -to [get_clocks shift_clk$capture]
+        }
+    }
+}

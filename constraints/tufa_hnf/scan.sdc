@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# scan.sdc
+# Top scan port budgets
+# ----------------------------------------------------------------------
+
+# Tile t's chain c is on scan port 8t + c and the top's chain j of group g
+# on port 64 + 6g + j.
+proc scan_group {port} {
+    regexp {\[([0-9]+)\]$} [get_full_name $port] -> index
+    return [expr {$index < 64 ? $index / 16 : ($index - 64) / 6}]
+}
+
+# ----------------------------------------------------------------------
+# Shift clocks
+# ----------------------------------------------------------------------
+
+# A scan controller on the test clock launches each group's bits after
+# that group's pulse and samples its outputs before the next one, which
+# leaves 40% of the shift period outside the block.
+if {$timing_mode in {shift flow}} {
+    set shift_outside [expr {0.4 * 4 * [get_property [get_clocks test_clk] period]}]
+    foreach group {0 1 2 3} {
+        set group_edge [at_mean_arrival shift_clk$group]
+        set group_inputs {}
+        set group_outputs {}
+        foreach port [get_ports scan_in*] {
+            if {[scan_group $port] == $group} { lappend group_inputs $port }
+        }
+        foreach port [get_ports scan_out*] {
+            if {[scan_group $port] == $group} { lappend group_outputs $port }
+        }
+        set_input_delay  {*}$group_edge -max $shift_outside $group_inputs
+        set_input_delay  {*}$group_edge -min 0.0            $group_inputs
+        set_output_delay {*}$group_edge -max $shift_outside $group_outputs
+        set_output_delay {*}$group_edge -min 0.0            $group_outputs
+    }
+
+    set test_edge [at_mean_arrival test_clk]
+    set test_outside [expr {0.4 * [get_property [get_clocks test_clk] period]}]
+    set_output_delay {*}$test_edge -max $test_outside [get_ports scan_phase*]
+    set_output_delay {*}$test_edge -min 0.0           [get_ports scan_phase*]
+}
+
+# ----------------------------------------------------------------------
+# Functional clocks
+# ----------------------------------------------------------------------
+
+# Outside shift the chain ends carry functional flop outputs on the core
+# clock, held to the same 40% of its period. The phase count stands still
+# there, and is held like them.
+if {$timing_mode in {func capture}} {
+    set core_outside [expr {0.4 * [get_property [get_clocks core_clk] period]}]
+    set_input_delay  {*}$core_edge -max $core_outside [get_ports scan_in*]
+    set_input_delay  {*}$core_edge -min 0.0           [get_ports scan_in*]
+    set_output_delay {*}$core_edge -max $core_outside [get_ports {scan_out* scan_phase*}]
+    set_output_delay {*}$core_edge -min 0.0           [get_ports {scan_out* scan_phase*}]
+}

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# common.tcl
+# Libraries, corners and database handling for flow stages
+# ----------------------------------------------------------------------
+
+set level    $::env(HNF_LEVEL)
+set build    $::env(BUILD)/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm     $platform/lib/NLDM
+set tile_views $::env(BUILD)/hnf_tile
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+# LVT first, as in synthesis
+set threshold_flavors {LVT RVT SLVT}
+set lef_flavors       {L R SL}
+
+proc read_physical {} {
+    global platform lef_flavors level tile_views
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavor $lef_flavors {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    if {$level eq "tufa_hnf"} {
+        read_lef $tile_views/hnf_tile.lef
+    }
+}
+
+# Slow corner for setup, fast for hold
+proc read_timing {{corners {slow fast}}} {
+    global nldm threshold_flavors level tile_views
+    define_corners {*}$corners
+    foreach corner $corners {
+        set process [dict get {slow SS typical TT fast FF} $corner]
+        foreach flavor $threshold_flavors {
+            foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+                read_liberty -corner $corner $nldm/asap7sc7p5t_${group}_${flavor}_${process}_nldm_$release.lib.gz
+            }
+            read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
+        }
+        if {$level eq "tufa_hnf"} {
+            read_liberty -corner $corner $tile_views/hnf_tile_$process.lib
+        }
+    }
+}
+
+proc set_parasitics_estimate {} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# ----------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------
+
+proc load_stage {stage} {
+    global build
+    read_timing
+    read_db $build/$stage.odb
+    set_parasitics_estimate
+}
+
+proc read_constraints {mode} {
+    global level
+    read_sdc constraints/$level/$mode.sdc
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb.tmp
+    file rename -force $build/$stage.odb.tmp $build/$stage.odb
+}

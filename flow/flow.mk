@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------
+# flow.mk
+# Synthesis and placement rules for tile and top
+# ----------------------------------------------------------------------
+
+HNF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD    := $(HNF_ROOT)/build
+THREADS  ?= 8
+RTL_DIR  ?= $(HNF_ROOT)/rtl
+STAGE    := $(HNF_ROOT)/flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+export FLOW_HOME ?= /opt/orfs/flow
+export HNF_ROOT BUILD THREADS
+export QT_QPA_PLATFORM := offscreen
+
+# The platform sets its own list, so the flow's list is given on make's
+# command line. DFFHQx4 has no scan twin and is kept out of mapping.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+RTL_FILES = $(HNF_ROOT)/rtl/hnf_pkg.sv $(filter-out %/hnf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+TILE_RTL  = $(filter-out %/tufa_hnf.sv,$(RTL_FILES))
+TOP_RTL   = $(filter-out %/hnf_tile.sv,$(RTL_FILES))
+COMMON    = $(HNF_ROOT)/flow/common.tcl $(HNF_ROOT)/flow/stage.sh
+
+.PHONY: hnf_tile tufa_hnf flow-all \
+        hnf_tile-synth hnf_tile-floorplan hnf_tile-pdn hnf_tile-scan hnf_tile-place hnf_tile-report hnf_tile-abstract \
+        tufa_hnf-synth tufa_hnf-floorplan tufa_hnf-pdn tufa_hnf-scan tufa_hnf-place tufa_hnf-report \
+        check-floorplan early
+
+flow-all: hnf_tile tufa_hnf
+hnf_tile: hnf_tile-report hnf_tile-abstract
+tufa_hnf: tufa_hnf-report
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# synth LEVEL SOURCES EXTRA_INPUTS
+define synth
+	$(STAGE) $(BUILD)/$(1)/stamps/synth.hash $(BUILD)/$(1)/1_synth.v -- \
+	    $(2) $(HNF_ROOT)/flow/$(1)/config.mk $(HNF_ROOT)/flow/synth_report.tcl $(3) -- \
+	    "cd $(HNF_ROOT) && mkdir -p $(BUILD)/$(1)/logs && \
+	     $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	         WORK_HOME=$(BUILD)/$(1)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) RTL_DIR=$(RTL_DIR) \
+	         DONT_USE_CELLS='$(DONT_USE)' clean_synth synth > $(BUILD)/$(1)/logs/synth.log 2>&1 && \
+	     cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/1_synth.v && \
+	     HNF_LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/synth_report.log flow/synth_report.tcl > /dev/null"
+endef
+
+hnf_tile-synth:
+	$(call synth,hnf_tile,$(TILE_RTL),)
+
+tufa_hnf-synth: hnf_tile-abstract
+	$(call synth,tufa_hnf,$(TOP_RTL),$(BUILD)/hnf_tile/hnf_tile.lef $(BUILD)/hnf_tile/hnf_tile_SS.lib $(BUILD)/hnf_tile/hnf_tile_FF.lib)
+
+# ----------------------------------------------------------------------
+# Stages after synthesis
+# ----------------------------------------------------------------------
+
+# stage LEVEL STAGE OUTPUT INPUTS SCRIPT
+define stage
+	$(STAGE) $(BUILD)/$(1)/stamps/$(2).hash $(3) -- $(4) $(5) $(COMMON) $(wildcard $(HNF_ROOT)/flow/$(1)/*.tcl) -- \
+	    "cd $(HNF_ROOT) && mkdir -p $(BUILD)/$(1)/logs && \
+	     HNF_LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log $(5) > $(BUILD)/$(1)/logs/$(2).out 2>&1 || \
+	     { grep -v 'STA-1[12]1[12]' $(BUILD)/$(1)/logs/$(2).out | tail -5; exit 1; }"
+endef
+
+TILE_SDC = $(wildcard $(HNF_ROOT)/constraints/hnf_tile/*.sdc)
+TOP_SDC  = $(wildcard $(HNF_ROOT)/constraints/tufa_hnf/*.sdc)
+
+hnf_tile-floorplan: hnf_tile-synth
+	$(call stage,hnf_tile,floorplan,$(BUILD)/hnf_tile/floorplan.odb,$(BUILD)/hnf_tile/1_synth.v $(TILE_SDC),$(HNF_ROOT)/flow/hnf_tile/floorplan.tcl)
+
+hnf_tile-pdn: hnf_tile-floorplan
+	$(call stage,hnf_tile,pdn,$(BUILD)/hnf_tile/pdn.odb,$(BUILD)/hnf_tile/floorplan.odb,$(HNF_ROOT)/flow/hnf_tile/pdn.tcl)
+
+hnf_tile-scan: hnf_tile-pdn
+	$(call stage,hnf_tile,scan,$(BUILD)/hnf_tile/scan.odb,$(BUILD)/hnf_tile/pdn.odb,$(HNF_ROOT)/flow/scan.tcl)
+
+hnf_tile-place: hnf_tile-scan
+	$(call stage,hnf_tile,place,$(BUILD)/hnf_tile/placed.odb,$(BUILD)/hnf_tile/scan.odb $(TILE_SDC),$(HNF_ROOT)/flow/place.tcl)
+
+hnf_tile-report: hnf_tile-place
+	$(call stage,hnf_tile,report,$(BUILD)/hnf_tile/reports/summary.txt,$(BUILD)/hnf_tile/placed.odb $(TILE_SDC),$(HNF_ROOT)/flow/report.tcl)
+
+hnf_tile-abstract: hnf_tile-place
+	$(call stage,hnf_tile,abstract,$(BUILD)/hnf_tile/hnf_tile_SS.lib,$(BUILD)/hnf_tile/placed.odb $(TILE_SDC),$(HNF_ROOT)/flow/hnf_tile/abstract.tcl)
+
+tufa_hnf-floorplan: tufa_hnf-synth
+	$(call stage,tufa_hnf,floorplan,$(BUILD)/tufa_hnf/floorplan.odb,$(BUILD)/tufa_hnf/1_synth.v $(BUILD)/hnf_tile/hnf_tile.lef $(TOP_SDC),$(HNF_ROOT)/flow/tufa_hnf/floorplan.tcl)
+
+tufa_hnf-pdn: tufa_hnf-floorplan
+	$(call stage,tufa_hnf,pdn,$(BUILD)/tufa_hnf/pdn.odb,$(BUILD)/tufa_hnf/floorplan.odb,$(HNF_ROOT)/flow/tufa_hnf/pdn.tcl)
+
+tufa_hnf-scan: tufa_hnf-pdn
+	$(call stage,tufa_hnf,scan,$(BUILD)/tufa_hnf/scan.odb,$(BUILD)/tufa_hnf/pdn.odb,$(HNF_ROOT)/flow/scan.tcl)
+
+tufa_hnf-place: tufa_hnf-scan
+	$(call stage,tufa_hnf,place,$(BUILD)/tufa_hnf/placed.odb,$(BUILD)/tufa_hnf/scan.odb $(TOP_SDC),$(HNF_ROOT)/flow/place.tcl)
+
+tufa_hnf-report: tufa_hnf-place
+	$(call stage,tufa_hnf,report,$(BUILD)/tufa_hnf/reports/summary.txt,$(BUILD)/tufa_hnf/placed.odb $(TOP_SDC),$(HNF_ROOT)/flow/report.tcl)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+check-floorplan: hnf_tile-place tufa_hnf-place
+	cd $(HNF_ROOT) && $(OPENROAD) scripts/check_floorplan.tcl
+
+early: hnf_tile-place tufa_hnf-place
+	cd $(HNF_ROOT) && signoff run signoff/hnf_tile.toml --early build/hnf_tile/placed.odb --out build/early_hnf_tile
+	cd $(HNF_ROOT) && signoff run signoff/tufa_hnf.toml --early build/tufa_hnf/placed.odb --out build/early_tufa_hnf
+
+# Shift and capture timing of a placed level, beside the functional report
+%-modes: %-place
+	cd $(HNF_ROOT) && for mode in shift capture; do \
+	    HNF_LEVEL=$* HNF_MODE=$$mode $(OPENROAD) -log $(BUILD)/$*/logs/report_$$mode.log flow/report.tcl > /dev/null || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Continuous-integration gate
+# ----------------------------------------------------------------------
+
+# The gate fails on an STA warning while the constraints are read (an object
+# that matches nothing), on a check_setup finding, on a misplaced macro and
+# on an unconnected supply, in every mode of the level.
+%-gate: %-place
+	cd $(HNF_ROOT) && for mode in func shift capture; do \
+	    log=$(BUILD)/$*/logs/gate_$$mode.log; \
+	    HNF_LEVEL=$* HNF_MODE=$$mode $(OPENROAD) -log $$log flow/ci_checks.tcl > /dev/null 2>&1; status=$$?; \
+	    grep "CI CHECK" $$log; \
+	    if grep -v 'STA-1111\|STA-1212' $$log | grep -q 'WARNING STA'; then \
+	        grep -v 'STA-1111\|STA-1212' $$log | grep 'WARNING STA' | head -5; exit 1; fi; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done

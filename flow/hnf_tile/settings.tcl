@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------
+# settings.tcl
+# Tile floorplan and routing settings
+# ----------------------------------------------------------------------
+
+set target_utilization 0.57
+set aspect_ratio       2.0
+set core_margin        0.54
+set min_routing_layer  M2
+set max_routing_layer  M6
+set window_layers      {M3 M5}
+set side_layers        {M4}
+set routability_driven 1
+set place_density      0.62
