@@ -14,7 +14,9 @@ Tufa-HNF design review
 The plan was reviewed against the requirements before design work began. Each
 finding is listed below with its failing case, its fix in the specification,
 and the test or run that covers it. A cover marked open does not exist yet.
-Bench runs are named by their test argument.
+Bench runs are named by their test argument, and their results are in the run
+record of the bench. A status of passed means that every cover named was run
+and passed.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,7 @@ Bench runs are named by their test argument.
        while ``test_clk`` is stopped low.
      - test=test_clocks, shift simulation (not yet run), four-state reset
        simulation (not yet run)
-     - open
+     - partly: test=test_clocks passed, the shift and four-state simulations are open
    * - S2
      - A 48- or 56-byte window leaves the tagged TCP header of every full-load
        frame outside it, so none is rewritten. At 72 or 80 bytes tile 7 needs
@@ -47,7 +49,7 @@ Bench runs are named by their test argument.
        segments, the lookahead one fewer, and every spilling tile is wrapped.
      - test=workload (full-load frame at every segment position), test=mixed
        (headers ending at the last window byte and one beyond)
-     - open
+     - passed
    * - S3
      - A core reset in the middle of a long frame lets orphan beats leave after
        the reset with the original end, splicing two parts into one frame.
@@ -55,7 +57,7 @@ Bench runs are named by their test argument.
      - Valid, start and end flags are reset in every stage. After a core reset
        input segments are removed and counted until the first start.
      - test=core_reset
-     - open
+     - passed
    * - S4
      - A ring access across a core reset is reported failed yet applied, and
        later accesses pair with stale acknowledges. Separate tile writes also
@@ -66,7 +68,7 @@ Bench runs are named by their test argument.
        only by the ring reset. The core side answers during its reset with an
        error and no change.
      - test=core_reset, test=ring_reset, test=ring
-     - open
+     - passed
    * - S5
      - One output valid, start, end and empty bit cannot describe a beat with
        two starts, as at full load.
@@ -74,7 +76,7 @@ Bench runs are named by their test argument.
      - Per-segment ``tx_valid``, ``tx_sop``, ``tx_eop`` and ``tx_empty``,
        compacted with the data.
      - test=workload
-     - open
+     - passed
    * - S6
      - A later TCP fragment passes both fragment rules and has payload bytes
        scrubbed as flags and changed as a checksum.
@@ -82,7 +84,7 @@ Bench runs are named by their test argument.
      - The L4 header is parsed, checked and rewritten only at fragment offset
        0. Later fragments get only the IPv4 rewrites.
      - test=mixed
-     - open
+     - passed
    * - S7
      - In shift the unconditioned D check of the ASAP7 scan flop times
        functional paths between groups at one test clock period less
@@ -106,8 +108,8 @@ Bench runs are named by their test argument.
      - serious
      - The input is registered once for each column, so only the raw bus
        crosses a boundary. The spine is planned at 100 um.
-     - placement run (runs folder), global route without overflow
-     - open
+     - top placement and global route runs, global route without overflow
+     - open: the first top placement overflowed, see the top congestion record
    * - M1
      - A frame ending beyond its window with an IPv4 total length longer than
        the frame left unmarked.
@@ -115,15 +117,15 @@ Bench runs are named by their test argument.
      - The tile returns the implied length and the top checks it at the end
        segment, marking ``tx_error`` and counting.
      - test=mixed (at every segment position)
-     - open
+     - passed
    * - M2
      - The tile outline assumed 0.14 um2 for every cell, although the scan
        flops alone take half of that area.
      - minor
      - Tile estimated at 110 x 55 um and die at 485 x 220 um, corrected after
        the first synthesis.
-     - placement run (runs folder)
-     - open
+     - tile placement run
+     - passed
    * - M3
      - The planned cells in the limits were read as the ceiling of the
        synthesized netlist.
@@ -158,7 +160,7 @@ the specification and the interface.
        after every earlier write has passed its tile. A tile refuses shadow
        writes from when a commit passes it until that commit ends.
      - test=ring
-     - open
+     - passed
    * - R2
      - A ring reset while a commit is being copied clears the shadow registers
        during the copy, so the active configuration mixes old and reset
@@ -167,7 +169,7 @@ the specification and the interface.
      - The shadow registers are cleared four ring cycles after the nodes enter
        reset, and the nodes are held in reset until then.
      - test=ring_reset
-     - open
+     - passed
    * - R3
      - A packet whose IPv4 header fails a drop rule while its L4 header ends
        beyond the window was given DROP by one rule and SLOW by the other, with
@@ -176,7 +178,7 @@ the specification and the interface.
      - The verdict rules have one order, with every IPv4 drop rule before the
        L4 window rule.
      - test=mixed
-     - open
+     - passed
    * - R4
      - The scan ports were timed to clocks divided inside the block, and a
        tester could not tell which phase it was in at the boundary.
@@ -184,4 +186,4 @@ the specification and the interface.
      - The ``scan_phase`` output shows the phase count, and the interface
        states the edge on which each group's scan inputs are launched.
      - test=test_clocks, shift simulation (not yet run)
-     - open
+     - partly: test=test_clocks passed, the shift simulation is open

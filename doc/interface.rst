@@ -223,17 +223,16 @@ header, and rule 11 and the TCP rewrite do not apply to them.
 A packet with verdict PASS under rule 12 is rewritten as follows. Each step has
 an enable bit in ``RULES``.
 
-==================  ==========================================================  ===========
-Step                Change                                                      Applies to
-==================  ==========================================================  ===========
-TTL floor           TTL becomes ``TTL_FLOOR`` when it is lower                  IPv4
-DSCP remap          DSCP becomes ``DSCP_MAP[DSCP]``, ECN is kept                IPv4
-Option NOP          Bytes L3+20 to L4-1 become 0x01                             IPv4, IHL > 5
-TCP flag scrub      Byte L4+13 is ANDed with the inverse of ``SCRUB_MASK[7:0]``  TCP, FO = 0,
-                    and bits 3 to 0 of byte L4+12 with that of                  total length
-                    ``SCRUB_MASK[11:8]``                                        at least
-                                                                                4 x IHL + 20
-==================  ==========================================================  ===========
+==================  ==============================================================  ==================
+Step                Change                                                          Applies to
+==================  ==============================================================  ==================
+TTL floor           TTL becomes ``TTL_FLOOR`` when it is lower                      IPv4
+DSCP remap          DSCP becomes ``DSCP_MAP[DSCP]``, ECN is kept                    IPv4
+Option NOP          Bytes L3+20 to L4-1 become 0x01                                 IPv4, IHL > 5
+TCP flag scrub      Byte L4+13 is ANDed with the inverse of ``SCRUB_MASK[7:0]``,    TCP, FO = 0,
+                    and bits 3 to 0 of byte L4+12 with the inverse of               total length at
+                    ``SCRUB_MASK[11:8]``                                            least 4 x IHL + 20
+==================  ==============================================================  ==================
 
 Checksums are updated incrementally by equation 3 of RFC 1624,
 HC' = ~(~HC + ~m + m'), in 16-bit ones' complement arithmetic (end-around
@@ -477,13 +476,13 @@ Reset           First access taken
 
 The modes are set by ``test_mode`` and ``scan_en`` as follows.
 
-======  =============  ===========  ============================
-Mode    ``test_mode``  ``scan_en``  Flops are clocked by
-======  =============  ===========  ============================
-func    0              0            ``clk`` and ``ring_clk``
-shift   1              1            Shift clock of their group
-capture 1              0            ``clk`` and ``ring_clk``
-======  =============  ===========  ============================
+=======  =============  ===========  ============================
+Mode     ``test_mode``  ``scan_en``  Flops are clocked by
+=======  =============  ===========  ============================
+func     0              0            ``clk`` and ``ring_clk``
+shift    1              1            Shift clock of their group
+capture  1              0            ``clk`` and ``ring_clk``
+=======  =============  ===========  ============================
 
 In shift, a two-bit counter on ``test_clk`` counts 0, 1, 2, 3 and repeats. It
 is held at 0 while ``scan_en`` is low. Shift clock g is one pulse of
@@ -525,41 +524,41 @@ window change at the fifth rising edge of ``clk`` after the edge that samples
 its inputs. Every input is sampled by a register and every output is driven by
 one.
 
-=====================  =========  ======  ========  ================================================
-Port                   Direction  Width   Clock     Function
-=====================  =========  ======  ========  ================================================
-``clk``                in         1                 Core clock of the tile's group
-``rst_n``              in         1       clk       Synchronous core reset, active low
-``ring_clk``           in         1                 Ring clock of the tile's group
-``ring_rst_n``         in         1       ring_clk  Synchronous ring reset, active low
-``scan_en``            in         1                 Scan shift enable
-``scan_in``            in         8                 Scan chain inputs
-``scan_out``           out        8                 Scan chain outputs
-``win_data``           in         512     clk       Window, lane i in bits [128i+127:128i]
-``win_valid``          in         4       clk       Lane valid
-``win_sop``            in         1       clk       Lane 0 is a packet start
-``win_eop``            in         4       clk       Lane end
-``win_empty``          in         16      clk       Lane empty bytes
-``win_runt``           in         1       clk       The packet at lane 0 is a runt
-``core_apply``         in         1       clk       Copy shadow to active configuration
-``core_snapshot``      in         1       clk       Copy counters to snapshot registers
-``rw_data``            out        512     clk       Rewritten window
-``rw_valid``           out        1       clk       Lane 0 valid
-``rw_sop``             out        1       clk       Lane 0 start
-``rw_eop``             out        1       clk       Lane 0 end
-``rw_empty``           out        4       clk       Lane 0 empty bytes
-``rw_drop``            out        1       clk       With ``rw_sop``: verdict DROP
-``rw_slow``            out        1       clk       With ``rw_sop``: verdict SLOW
-``rw_length``          out        14      clk       With ``rw_length_check``: expected frame length
-``rw_length_check``    out        1       clk       With ``rw_sop``: the packet is IPv4, PASS or SLOW
-``ring_in_valid``      in         1       ring_clk  Ring word valid from the previous node
-``ring_in_data``       in         16      ring_clk  Ring word from the previous node
-``ring_out_valid``     out        1       ring_clk  Ring word valid to the next node
-``ring_out_data``      out        16      ring_clk  Ring word to the next node
-``ring_commit_end``    in         1       ring_clk  One pulse when a commit ends at the top
-``ring_snapshot_busy`` in         1       ring_clk  A snapshot is in flight
-``ring_node``          in         3       static    Node number, tied by the top to the tile index
-=====================  =========  ======  ========  ================================================
+=======================  =========  ======  ========  ================================================
+Port                     Direction  Width   Clock     Function
+=======================  =========  ======  ========  ================================================
+``clk``                  in         1                 Core clock of the tile's group
+``rst_n``                in         1       clk       Synchronous core reset, active low
+``ring_clk``             in         1                 Ring clock of the tile's group
+``ring_rst_n``           in         1       ring_clk  Synchronous ring reset, active low
+``scan_en``              in         1                 Scan shift enable
+``scan_in``              in         8                 Scan chain inputs
+``scan_out``             out        8                 Scan chain outputs
+``win_data``             in         512     clk       Window, lane i in bits [128i+127:128i]
+``win_valid``            in         4       clk       Lane valid
+``win_sop``              in         1       clk       Lane 0 is a packet start
+``win_eop``              in         4       clk       Lane end
+``win_empty``            in         16      clk       Lane empty bytes
+``win_runt``             in         1       clk       The packet at lane 0 is a runt
+``core_apply``           in         1       clk       Copy shadow to active configuration
+``core_snapshot``        in         1       clk       Copy counters to snapshot registers
+``rw_data``              out        512     clk       Rewritten window
+``rw_valid``             out        1       clk       Lane 0 valid
+``rw_sop``               out        1       clk       Lane 0 start
+``rw_eop``               out        1       clk       Lane 0 end
+``rw_empty``             out        4       clk       Lane 0 empty bytes
+``rw_drop``              out        1       clk       With ``rw_sop``: verdict DROP
+``rw_slow``              out        1       clk       With ``rw_sop``: verdict SLOW
+``rw_length``            out        14      clk       With ``rw_length_check``: expected frame length
+``rw_length_check``      out        1       clk       With ``rw_sop``: the packet is IPv4, PASS or SLOW
+``ring_in_valid``        in         1       ring_clk  Ring word valid from the previous node
+``ring_in_data``         in         16      ring_clk  Ring word from the previous node
+``ring_out_valid``       out        1       ring_clk  Ring word valid to the next node
+``ring_out_data``        out        16      ring_clk  Ring word to the next node
+``ring_commit_end``      in         1       ring_clk  One pulse when a commit ends at the top
+``ring_snapshot_busy``   in         1       ring_clk  A snapshot is in flight
+``ring_node``            in         3       static    Node number, tied by the top to the tile index
+=======================  =========  ======  ========  ================================================
 
 ``rw_data`` lane 0 is always the tile's own segment. Lanes 1 to 3 hold the
 rewritten window only in the cycle in which ``rw_sop`` and ``rw_valid`` are
