@@ -330,6 +330,9 @@ def mixed_types(max_length):
         'ip_untagged_end66':  icmp(ihl=13, payload=4),
         'ip_ihl15_bad_sum':   icmp(tags=1, ihl=15, payload=4, bad_checksum=True),
         'tcp_end66_bad_sum':  tcp(ihl=8, payload=4, bad_checksum=True),
+        # Drop rules ahead of the L4 window rule: L4 + 20 is byte 70
+        'tcp_ihl9_tiny':      tcp(ihl=9, fragment=MORE_FRAGMENTS, total_length=44, payload=0, length=70),
+        'tcp_ihl9_bad_sum':   tcp(ihl=9, payload=8, bad_checksum=True),
         'slow_short':         tcp(ihl=8, payload=40, length=100),
         # Frames ending at the last window byte and one beyond
         'tcp_len64':          tcp(payload=10),

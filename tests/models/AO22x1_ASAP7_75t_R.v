@@ -1,0 +1,16 @@
+// ----------------------------------------------------------------------
+// AO22x1_ASAP7_75t_R.v
+// Behavioural AND-OR gate for four-state simulation
+// ----------------------------------------------------------------------
+
+module AO22x1_ASAP7_75t_R (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
