@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: test model-test bench bench-tile bench-top early-tile early-top signoff-tile signoff-top
+.PHONY: test model-test bench bench-tile bench-top reset-xcheck
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -30,6 +30,9 @@ bench-top:
 
 bench-tile:
 	$(SIGNOFF) run signoff/hnf_tile.toml -j $(THREADS) --only lock,design,bench --out build/signoff/hnf_tile.bench
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh
 
 # ----------------------------------------------------------------------
 # Physical flow

@@ -166,8 +166,9 @@ the specification and the interface.
        during the copy, so the active configuration mixes old and reset
        values.
      - serious
-     - The shadow registers are cleared four ring cycles after the nodes enter
-       reset, and the nodes are held in reset until then.
+     - The nodes are held in reset for three ring cycles after the ring reset
+       is released, and the shadow registers are cleared during them, at least
+       three ring cycles after the nodes entered reset.
      - test=ring_reset
      - passed
    * - R3

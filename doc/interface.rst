@@ -451,24 +451,21 @@ until the next commit.
 While the ring domain is in reset, every node is idle and ``ring_out_valid`` is
 low, words on ``ring_in`` are lost, both handshakes return to idle and the
 shadow configuration returns to its reset values. Traffic, counters and the
-active configuration are unaffected. The shadow registers are cleared four
-cycles of ``ring_clk`` after the nodes enter reset, and the nodes stay in reset
-until then, so a commit whose copy is under way finishes before the shadow
+active configuration are unaffected. The nodes stay in reset for three cycles
+of ``ring_clk`` after the ring reset is released, and the shadow registers are
+cleared during those cycles, at least three cycles after the nodes entered
+reset. A commit whose copy is under way therefore finishes before the shadow
 values change.
 
 The first access after each reset is given in the table below. Edges are
 counted from the first rising edge at which the reset pin is sampled high,
-which is edge 1. A ring reset shorter than two cycles is stretched, so its
-first access is counted from the first rising edge at which the pin is sampled
-low instead, whichever comes later.
+which is edge 1, whatever the length of the reset.
 
 ==============  ===================================================================
 Reset           First access taken
 ==============  ===================================================================
 ``rst_n``       The input beat sampled at the fourth rising edge of ``clk``
 ``ring_rst_n``  The ring word sampled at the eighth rising edge of ``ring_clk``
-                after release, and no earlier than the tenth edge counted from
-                the first edge that samples the pin low
 ==============  ===================================================================
 
 7.2 Test modes

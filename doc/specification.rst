@@ -293,9 +293,13 @@ reset every ring node is idle, its output is invalid, both handshakes return to
 idle and the shadow configuration returns to its reset values. Traffic,
 counters and the active configuration are unaffected.
 
-The shadow registers are cleared four cycles of ``ring_clk`` after the ring
-nodes enter reset, and ``hnf_ring_reset`` holds the nodes in reset until then,
-however short the reset pulse. A commit whose copy is under way in the core
+``hnf_ring_reset`` holds the ring nodes in reset for three cycles of
+``ring_clk`` after the ring reset is released, and clears the shadow registers
+during those cycles, at least three cycles after the nodes entered reset,
+however short the reset pulse. The core side of both handshakes is reset by
+``ring_rst_n`` synchronized to ``clk``, held for 32 cycles of ``clk`` and then
+until the top's node reset, synchronized to ``clk``, is released. It therefore
+never samples a request register that the ring reset has not reached yet. A commit whose copy is under way in the core
 domain therefore finishes before the shadow values change. The first access
 taken after each reset, and each register's reset domain, are given in
 Tufa-HNF interface, section 7.1.

@@ -27,9 +27,12 @@ module hnf_ring_reset (
     shadow_reset <= node_reset_next & reset_age[2];
   end
 
-  // Age shifts in ones, so it settles from an unknown start
+  // Restart the age while the level reset is low, so that the age is known
+  // after one cycle of reset even from an unknown power-up state
   always_ff @(posedge clk) begin
-    if (node_reset)
+    if (!ring_rst_n)
+      reset_age <= 4'b0001;
+    else if (node_reset)
       reset_age <= {reset_age[2:0], 1'b1};
     else
       reset_age <= 4'b0000;

@@ -40,6 +40,9 @@ module hnf_top_registers
 
   logic                    node_rst_n;
   logic                    shadow_rst_n;
+  logic                    node_core_rst_n;
+  logic [5:0]              ring_core_count;
+  logic                    response_rst_n;
 
   logic                    header_message;
   logic                    header_take;
@@ -101,6 +104,25 @@ module hnf_top_registers
     .node_rst_n   (node_rst_n),
     .shadow_rst_n (shadow_rst_n)
   );
+
+  // The ring pin resets the core side of both handshakes at once. A count of 32
+  // core cycles, longer than the ring side takes to enter reset, and then the
+  // node reset itself keep it there until the ring side has left reset, so that
+  // it never samples a request register that the ring reset has not reached yet.
+  hnf_reset_sync u_node_core_reset_sync (
+    .clk         (clk),
+    .rst_n_async (node_rst_n),
+    .rst_n_sync  (node_core_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!ring_core_rst_n)
+      ring_core_count <= '0;
+    else if (!ring_core_count[5])
+      ring_core_count <= ring_core_count + 6'd1;
+  end
+
+  assign response_rst_n = ring_core_count[5] & node_core_rst_n;
 
   // The top does not take node 15, which belongs to the tiles
   hnf_ring_node #(
@@ -166,7 +188,7 @@ module hnf_top_registers
     .COPY_CYCLES (COPY_CYCLES)
   ) u_commit_response (
     .clk         (clk),
-    .ring_rst_n  (ring_core_rst_n),
+    .ring_rst_n  (response_rst_n),
     .core_rst_n  (rst_n),
     .request     (commit_request),
     .acknowledge (commit_acknowledge),
@@ -212,7 +234,7 @@ module hnf_top_registers
     .COPY_CYCLES (COPY_CYCLES)
   ) u_snapshot_response (
     .clk         (clk),
-    .ring_rst_n  (ring_core_rst_n),
+    .ring_rst_n  (response_rst_n),
     .core_rst_n  (rst_n),
     .request     (snapshot_request),
     .acknowledge (snapshot_acknowledge),

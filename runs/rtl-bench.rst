@@ -30,12 +30,14 @@ The first bench run failed all seven runs on one line each.
 
 Both were gaps in the interface document, not faults of the design. Every ring
 node has an input and an output register, so the ring takes 19 cycles, and the
-interface now says so. A ring reset shorter than two cycles is stretched so
-that the shadow registers clear only after a copy in flight has finished, which
-delays the first access by one cycle. The interface now counts the first
-access from the later of the release and ten cycles after the reset was first
-sampled, and the bench expects that. Every traffic, counter and configuration
-comparison passed in the first run.
+interface now says so. A ring reset shorter than two cycles was stretched from
+the edge at which it was first sampled, which delayed the first access by one
+cycle. The four-state reset simulation later showed that the same stretch left
+the reset sequence unknown after a short reset at power-up, so the stretch now
+restarts while the reset is low and always ends three cycles after release. The
+first access is then the eighth edge for every reset length, as first
+specified. Every traffic, counter and configuration comparison passed in the
+first run.
 
 3. Mutants
 ==========

@@ -14,7 +14,6 @@ module tufa_hnf_tb;
   localparam int  RING_LATENCY     = 19;
   localparam int  CORE_FIRST_EDGE  = 4;
   localparam int  RING_FIRST_EDGE  = 8;
-  localparam int  RING_LOW_EDGE    = 10;
   localparam int  SEGMENTS         = 8;
   localparam int  COUNTERS         = 68;
   localparam int  FRAME_OVERHEAD   = 20;
@@ -1239,7 +1238,6 @@ module tufa_hnf_tb;
     int          widths [8];
     int          data;
     longint      release_cycle;
-    int          first_edge;
     longint      deadline;
     logic [15:0] read_header;
     logic [15:0] lost_header;
@@ -1270,13 +1268,10 @@ module tufa_hnf_tb;
       wait_ring_cycles(widths[trial]);
       ring_rst_n = 1'b1;
       release_cycle = ring_cycle;
-      first_edge = RING_FIRST_EDGE;
-      if (widths[trial] + RING_FIRST_EDGE < RING_LOW_EDGE)
-        first_edge = RING_LOW_EDGE - widths[trial];
-      quiet_to = release_cycle + first_edge - 1;
+      quiet_to = release_cycle + RING_FIRST_EDGE - 1;
 
-      // Words sampled at the two edges before the first access are lost
-      repeat (first_edge - 4)
+      // Words sampled at edges 6 and 7 are lost, the read at edge 8 is taken
+      repeat (RING_FIRST_EDGE - 4)
         ring_send_q.push_back(18'h0);
       ring_send_q.push_back({2'b11, lost_header});
       ring_send_q.push_back({2'b11, 16'h2455});
@@ -1299,8 +1294,8 @@ module tufa_hnf_tb;
       quiet_from = -1;
       quiet_to = -1;
       if (got.size() != 2 || got[0] != {2'b01, read_header[13:0]} || got[1] != 16'h0000)
-        fail($sformatf("ring reset trial %0d (%0d cycles low, %0d after the commit): read of tile 0 TTL_FLOOR sampled at edge %0d after release (section 7.1) returned %0d words %p, expected %04x 0000",
-                       trial, widths[trial], delays[trial], first_edge, got.size(), got, {2'b01, read_header[13:0]}));
+        fail($sformatf("ring reset trial %0d (%0d cycles low, %0d after the commit): read of tile 0 TTL_FLOOR sampled at the eighth edge after release (section 7.1) returned %0d words %p, expected %04x 0000",
+                       trial, widths[trial], delays[trial], got.size(), got, {2'b01, read_header[13:0]}));
 
       // Shadows back to reset values, handshakes idle
       check_registers(cfg_b, 1'b1, $sformatf("shadow after ring reset, trial %0d", trial));

@@ -371,7 +371,6 @@ module reset_xcheck_tb;
   int   last_unknown [WATCHED];
   int   failures;
   int   fail_lines;
-  logic seen_valid_data_unknown;
   int   valid_segments;
 
   initial begin
@@ -379,7 +378,6 @@ module reset_xcheck_tb;
       last_unknown[id] = -1000000;
     failures                = 0;
     fail_lines              = 0;
-    seen_valid_data_unknown = 1'b0;
     valid_segments          = 0;
   end
 
@@ -465,6 +463,12 @@ module reset_xcheck_tb;
   end
 
   // Phase count, held at zero while scan_en is low
+  initial begin
+    #1;
+    if ($isunknown(scan_phase))
+      last_unknown[7] = 0;
+  end
+
   always @(negedge test_clk) begin
     logic checked;
     checked = (test_cycle >= PHASE_CLEAR_EDGES);
