@@ -63,6 +63,10 @@ Bench runs passed      7 of 7       7 of 7       7 of 7
 Simulated time, s      3.9          5.5          40
 =====================  ===========  ===========  ==========
 
+After the reset fix of the four-state reset record, the mutant check was run
+again on that commit and gave the same figures, 29 of 30 and 19 of 20, with the
+same two survivors.
+
 Two survivors remain. Mutant 13 removes the reset of ``take_write`` in tile
 0's ring node. The only write it can add lands in a shadow register in the
 first cycle of the node reset, and the delayed shadow reset clears it before
