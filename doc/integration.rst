@@ -164,8 +164,8 @@ Telemetry out        ``telem_out``                          512     south, middl
 Clocks and test      ``clk``, ``rst_n``, ``ring_clk``,      7       south, at the middle channel  M5
                      ``ring_rst_n``, ``test_clk``,
                      ``test_mode``, ``scan_en``
-Register ring        ``ring_*``                             34      south, west third             M5
-Scan                 ``scan_in``, ``scan_out``,             178     south, west and east thirds   M5
+Register ring        ``ring_*``                             34      south, at the middle channel  M5
+Scan                 ``scan_in``, ``scan_out``,             178     south, at the middle channel  M5
                      ``scan_phase``
 ===================  =====================================  ======  ============================  ========
 

@@ -430,13 +430,18 @@ Telemetry out        ``telem_out``                          512     south, middl
 Clocks and test      ``clk``, ``rst_n``, ``ring_clk``,      7       south, at the middle channel  M5
                      ``ring_rst_n``, ``test_clk``,
                      ``test_mode``, ``scan_en``
-Register ring        ``ring_*``                             34      south, west third             M5
-Scan                 ``scan_in``, ``scan_out``,             178     south, west and east thirds   M5
+Register ring        ``ring_*``                             34      south, at the middle channel  M5
+Scan                 ``scan_in``, ``scan_out``,             178     south, at the middle channel  M5
                      ``scan_phase``
 ===================  =====================================  ======  ============================  ========
 
-The tile's signal pins, 1,136 in all, lie on its spine-facing long edge, with
-the window ports on M3 and M5. Its power pins are on its M6 straps.
+The pins at the middle channel lie within 24 um of the die center. The
+telemetry pins of bit i stand one above the other, so each bit crosses the die
+straight from north to south on M7.
+
+The tile's window ports lie on its spine-facing long edge on M3 and M5, and its
+ring, scan, clock and reset pins on its west edge on M4. Its power pins are on
+its M6 straps.
 
 9.4 Routing layers
 ------------------

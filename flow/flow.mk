@@ -25,12 +25,12 @@ COMMON    = $(HNF_ROOT)/flow/common.tcl $(HNF_ROOT)/flow/stage.sh
 
 .PHONY: hnf_tile tufa_hnf flow-all \
         hnf_tile-synth hnf_tile-floorplan hnf_tile-pdn hnf_tile-scan hnf_tile-place hnf_tile-report hnf_tile-abstract \
-        tufa_hnf-synth tufa_hnf-floorplan tufa_hnf-pdn tufa_hnf-scan tufa_hnf-place tufa_hnf-report \
+        tufa_hnf-synth tufa_hnf-floorplan tufa_hnf-pdn tufa_hnf-scan tufa_hnf-place tufa_hnf-report tufa_hnf-groute \
         check-floorplan early
 
 flow-all: hnf_tile tufa_hnf
 hnf_tile: hnf_tile-report hnf_tile-abstract
-tufa_hnf: tufa_hnf-report
+tufa_hnf: tufa_hnf-report tufa_hnf-groute
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -101,6 +101,10 @@ tufa_hnf-place: tufa_hnf-scan
 
 tufa_hnf-report: tufa_hnf-place
 	$(call stage,tufa_hnf,report,$(BUILD)/tufa_hnf/reports/summary.txt,$(BUILD)/tufa_hnf/placed.odb $(TOP_SDC),$(HNF_ROOT)/flow/report.tcl)
+
+# Global route of the placed top, judged by its overflow and congestion map
+tufa_hnf-groute: tufa_hnf-place
+	$(call stage,tufa_hnf,groute,$(BUILD)/tufa_hnf/groute.odb,$(BUILD)/tufa_hnf/placed.odb $(TOP_SDC),$(HNF_ROOT)/flow/global_route.tcl)
 
 # ----------------------------------------------------------------------
 # Checks

@@ -11,6 +11,44 @@ read_constraints flow
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
+# A cell whose every signal net stays among one fence's cells joins that
+# fence. Repair buffers, tie copies and port buffers otherwise join none,
+# and legalising cannot move a cell out of an exclusive fence that its
+# neighbours pulled it into (DPL-0036).
+proc join_fences {} {
+    set block [ord::get_db_block]
+    if {[llength [$block getRegions]] == 0} return
+    set joined 0
+    for {set round 0} {$round < 4} {incr round} {
+        set added 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            set groups {}
+            set free   0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                if {[$net getITermCount] > 64} { set free 1; break }
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {$peer eq $inst} continue
+                    set group [$peer getGroup]
+                    if {$group eq "NULL"} { set free 1; break }
+                    if {$group ni $groups} { lappend groups $group }
+                }
+                if {$free} break
+            }
+            if {!$free && [llength $groups] == 1} {
+                [lindex $groups 0] addInst $inst
+                incr added
+            }
+        }
+        incr joined $added
+        if {$added == 0} break
+    }
+    puts "join_fences: $joined cells joined a fence"
+}
+
 # ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------
@@ -51,18 +89,34 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Each load of a tie cell gets its own copy beside it
+if {[info exists tie_separation]} {
+    foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+        set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+        repair_tie_fanout -separation $tie_separation $library/$cell/$port
+    }
+}
+join_fences
+
 global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] -density $place_density
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
+# A level with fences may let legalising move a cell farther than the
+# default of 500 sites and 100 rows, to clear a fence edge that global
+# placement crowded.
+set legalize_limit [expr {[info exists max_displacement] ? [list -max_displacement $max_displacement] : {}}]
+
 estimate_parasitics -placement
 repair_design
-detailed_placement
+join_fences
+detailed_placement {*}$legalize_limit
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
-detailed_placement
+join_fences
+detailed_placement {*}$legalize_limit
 optimize_mirroring
 check_placement -verbose
 

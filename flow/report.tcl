@@ -91,8 +91,9 @@ puts [exec cat $reports/$summary_file]
 
 # Only the functional report routes. Five rip-up rounds show where the
 # overflow stands; each takes about two minutes on the top, against the
-# router's default of fifty.
-if {$mode eq "func"} {
+# router's default of fifty. A level with a global route stage of its own
+# is routed there.
+if {$mode eq "func" && ![info exists groute_iterations]} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
     global_route -allow_congestion -congestion_iterations 5 \

@@ -118,10 +118,48 @@ set band_low [on_grid [expr {($spine_low + $spine_high - $band) / 2}] $row_heigh
 make_fence telemetry $telemetry \
     [expr {$die_width / 3}] $band_low [expr {2 * $die_width / 3}] [expr {$band_low + $band}]
 
-# Output registers, found from the output bus, and the compaction network
-set east_end [lsort -unique [leaf_instances [concat \
-    [get_fanin -to [get_ports tx_*] -flat -only_cells] \
-    [get_cells -quiet *u_compaction*]]]]
+# Compaction network and output registers, found backward from the output
+# bus through logic and through their own registers, up to the transport
+# registers. The network's cells carry no module name in the flat netlist,
+# and fencing its registers alone left its logic outside, so the beat
+# crossed the fence edge three times.
+proc backward_cone {nets register_patterns} {
+    set cone  [dict create]
+    set seen  [dict create]
+    while {[llength $nets]} {
+        set net  [lindex $nets end]
+        set nets [lreplace $nets end end]
+        if {[dict exists $seen $net] || [$net getSigType] ne "SIGNAL"} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set instance [$iterm getInst]
+            set name     [$instance getName]
+            if {[[$instance getMaster] isBlock] || [dict exists $cone $name]} continue
+            set register [regexp {^(DFF|SDF)} [[$instance getMaster] getName]]
+            if {$register} {
+                set kept 0
+                foreach pattern $register_patterns {
+                    if {[string match $pattern $name]} { set kept 1 }
+                }
+                if {!$kept} continue
+            }
+            dict set cone $name $instance
+            foreach input [$instance getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                if {$register && [[$input getMTerm] getName] ne "D"} continue
+                lappend nets [$input getNet]
+            }
+        }
+    }
+    return [dict values $cone]
+}
+
+set output_nets {}
+foreach bterm [$block getBTerms] {
+    if {[string match tx_* [$bterm getName]]} { lappend output_nets [$bterm getNet] }
+}
+set east_end [backward_cone $output_nets {u_merge.tx_* u_merge.u_compaction.*}]
 
 # They fill the east end of the spine, from the die edge inward
 set east_width [on_grid [expr {[cell_area $east_end] / $fence_density / ($spine_high - $spine_low)}] $site_width]

@@ -3,10 +3,12 @@
 # Top pin sides and layers
 # ----------------------------------------------------------------------
 
-set die         [[ord::get_db_block] getDieArea]
-set dbu         [[ord::get_db_block] getDbUnitsPerMicron]
+set block       [ord::get_db_block]
+set die         [$block getDieArea]
+set dbu         [$block getDbUnitsPerMicron]
 set die_width   [expr {double([$die dx]) / $dbu}]
 set die_height  [expr {double([$die dy]) / $dbu}]
+set core_x      [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set spine_low   [expr {($die_height - $spine_height) / 2}]
 set spine_high  [expr {($die_height + $spine_height) / 2}]
 set third_low   [expr {$die_width / 3}]
@@ -21,17 +23,55 @@ proc pin_names {patterns} {
     return $names
 }
 
+# ----------------------------------------------------------------------
+# Telemetry
+# ----------------------------------------------------------------------
+
+# Bit i runs straight from telem_in[i] on the north edge to telem_out[i]
+# on the south edge, bit 0 westmost. Over the tile rows only M7 is free,
+# and a route there cannot jog sideways, so the pins keep off the tracks
+# that the M7 straps and their routing cells cover.
+set telemetry_bits [llength [get_ports telem_in*]]
+set strap_start    [expr {$core_x + $m7_strap_offset - $m7_strap_width / 2 - $m7_strap_margin}]
+set strap_span     [expr {2 * $m7_strap_width + $m7_strap_spacing + 2 * $m7_strap_margin}]
+
+set free_tracks {}
+foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer $telemetry_layer]] getGridX] {
+    set x [expr {double($track) / $dbu}]
+    if {$x < $third_low + 1.0 || $x > $third_high - 1.0} continue
+    set phase [expr {fmod($x - $strap_start + 100 * $m7_strap_pitch, $m7_strap_pitch)}]
+    if {$phase < $strap_span} continue
+    lappend free_tracks $x
+}
+if {[llength $free_tracks] < 2 * $telemetry_bits} {
+    error "[llength $free_tracks] free $telemetry_layer tracks for $telemetry_bits telemetry bits"
+}
+
+# Pin shapes at the layer's width, long enough for its minimum area
+set layer      [[ord::get_db_tech] findLayer $telemetry_layer]
+set pin_width  [expr {[$layer getWidth] / double($dbu)}]
+set pin_length [expr {max(2 * $pin_width, ceil(1000 * [$layer getArea] / $pin_width) / 1000.0)}]
+for {set bit 0} {$bit < $telemetry_bits} {incr bit} {
+    set x [lindex $free_tracks [expr {int(($bit + 0.5) * [llength $free_tracks] / $telemetry_bits)}]]
+    place_pin -pin_name telem_in\[$bit\] -layer $telemetry_layer -location [list $x $die_height] \
+        -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+    place_pin -pin_name telem_out\[$bit\] -layer $telemetry_layer -location [list $x 0] \
+        -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+}
+
+# ----------------------------------------------------------------------
+# Buses, ring, scan and clocks
+# ----------------------------------------------------------------------
+
 # Input bus west and output bus east, both within the spine
 set_io_pin_constraint -pin_names [pin_names rx_*] -region left:$spine_low-$spine_high
 set_io_pin_constraint -pin_names [pin_names tx_*] -region right:$spine_low-$spine_high
 
-# Telemetry crosses north to south within the middle third
-set_io_pin_constraint -pin_names [pin_names telem_in*]  -region top:$third_low-$third_high
-set_io_pin_constraint -pin_names [pin_names telem_out*] -region bottom:$third_low-$third_high
-
-# Ring, scan, test and clocks at the south center, below the clock root
+# Ring, scan, test and clocks at the mouth of the middle channel, on M5,
+# so that they reach the spine through the channel and leave M7 over the
+# tiles to the telemetry bus
 set_io_pin_constraint \
     -pin_names [pin_names {ring_* scan_* clk rst_n test_clk test_mode}] \
-    -region bottom:[expr {$center - 40}]-[expr {$center + 40}]
+    -region bottom:[expr {$center - $south_span}]-[expr {$center + $south_span}]
 
-place_pins -hor_layers $side_layers -ver_layers $window_layers -min_distance 0.128
+place_pins -hor_layers $side_layers -ver_layers $south_layers -min_distance 0.128

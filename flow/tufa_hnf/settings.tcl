@@ -12,7 +12,22 @@ set min_routing_layer  M2
 set max_routing_layer  M7
 set side_layers        {M4 M6}
 set window_layers      {M5 M7}
+set south_layers       {M5}
+set south_span         24.0
+set telemetry_layer    M7
 set routability_driven 0
 set place_density      0.55
 set fence_density      0.5
+set max_displacement   {60 40}
+set tie_separation     1.0
 set bump_pitch         50.0
+
+# M7 straps, shared by the grid and the telemetry pins that avoid them
+set m7_strap_width     0.544
+set m7_strap_spacing   0.5
+set m7_strap_pitch     10.8
+set m7_strap_offset    2.0
+set m7_strap_margin    0.6
+
+set groute_adjustment  0.3
+set groute_iterations  5

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# global_route.tcl
+# Global route of the placed top with congestion reports
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/$level/settings.tcl
+load_stage placed
+read_constraints flow
+
+set reports $build/reports
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# The adjustment is set here only, so that placement never inflates cells
+# for it. Five rip-up rounds show where the overflow stands; each takes
+# one to two minutes on the top.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+
+# The router closes the top routing layer over any block that obstructs the
+# layer below it, which shut M7 over the tiles, the only way across them.
+# It routes up to the layer above, given no capacity, so that signals stay on
+# M7 and below.
+set tech       [ord::get_db_tech]
+set top_level  [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set power_only [[$tech findRoutingLayer [expr {$top_level + 1}]] getName]
+set_routing_layers -signal $min_routing_layer-$power_only
+set_global_routing_layer_adjustment $power_only 1.0
+
+# Over the tiles the router also halves M7, above the obstructed M6, and at
+# the 0.3 adjustment left two tracks a gcell for 2.4 telemetry bits. M7
+# carries only straight crossings there, so it is derated by 0.1 alone.
+set_global_routing_layer_adjustment $max_routing_layer 0.1
+
+tee -file $reports/groute.txt [list \
+    global_route -allow_congestion -congestion_iterations $groute_iterations \
+        -congestion_report_file $reports/groute_congestion.rpt -verbose]
+
+# ----------------------------------------------------------------------
+# Timing on global routes
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+set summary [open $reports/groute_summary.txt w]
+puts $summary [format "groute_setup_wns_ps   %.1f" $setup_wns]
+puts $summary [format "groute_setup_tns_ps   %.1f" $setup_tns]
+close $summary
+puts [exec cat $reports/groute_summary.txt]
+
+save_stage groute
+
+# ----------------------------------------------------------------------
+# Congestion map
+# ----------------------------------------------------------------------
+
+# The heat map fills only once it is drawn
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -width 1000 $build/groute_layout.png
+gui::dump_heatmap Routing $reports/groute_congestion.csv
