@@ -109,7 +109,8 @@ and passed.
      - The input is registered once for each column, so only the raw bus
        crosses a boundary. The spine is planned at 100 um.
      - top placement and global route runs, global route without overflow
-     - open: the first top placement overflowed, see the top congestion record
+     - open: global route overflow fell from 76,640 to 264 edges in the
+       middle channel, see the top congestion record
    * - M1
      - A frame ending beyond its window with an IPv4 total length longer than
        the frame left unmarked.

@@ -10,15 +10,16 @@ Tufa-HNF runs
 
 Every run that decided something is listed below, failed runs too, with the
 record that describes it. Setup and hold are the worst slack at SS and FF in
-func mode. Placement figures have ideal clocks and estimated wires. DRC is
-counted only after detailed routing.
+func mode at placement, with ideal clocks and estimated wires. Overflow is that
+of global routing. DRC is counted only after detailed routing.
 
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 Run                 Commit    Level      Stage     WNS ps    TNS ps  Hold ps    DRC   Overflow    Cell area um2
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
-rtl-bench           9364055   both       RTL       n/a       n/a     n/a        n/a   n/a         n/a
+rtl-bench           0101fd6   both       RTL       n/a       n/a     n/a        n/a   n/a         n/a
 tile-placement      e92181a   hnf_tile   placed    +193.7    0       -0.4       n/a   0           3,297
 top-placement       e92181a   tufa_hnf   placed    +65.3     0       +6.6       n/a   76,750      54,343
+top-congestion      e0d493e   tufa_hnf   groute    +45.5     0       +7.7       n/a   264         54,347
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles.

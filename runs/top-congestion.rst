@@ -15,8 +15,7 @@ Two placed databases of the top were routed by the new global route stage
 ``tufa_hnf-groute`` (script ``flow/global_route.tcl``) with five rip-up
 rounds. The first database is the one of the top placement record, routed
 with a 0.3 adjustment on M2 to M7, the settings of its own report. The second
-was placed by the flow of this record on commit e92181a with its changes
-uncommitted, through ``make -f flow/flow.mk tufa_hnf-place`` at eight threads
+was placed by the flow of this record, committed as e0d493e, through ``make -f flow/flow.mk tufa_hnf-place`` at eight threads
 in 951 s. Its final global route, with the settings of section 3, took 200 s
 and was run by the stage's command outside make, because the stage's script
 and round count changed after placement. Timing is at the SS corner with
