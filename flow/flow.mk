@@ -139,3 +139,8 @@ early: hnf_tile-place tufa_hnf-place
 	        grep -v 'STA-1111\|STA-1212' $$log | grep 'WARNING STA' | head -5; exit 1; fi; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Layout picture of a placed level, scaled down for the run records
+%-picture: %-place
+	cd $(HNF_ROOT) && HNF_LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/logs/picture.log flow/picture.tcl > /dev/null
+	convert $(BUILD)/$*/placed_picture.png -resize 1000x -colors 64 $(HNF_ROOT)/runs/$*_placed.png

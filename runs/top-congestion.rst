@@ -144,7 +144,10 @@ the final global route reports the layers below.
    M7      1575853    166846    10.59%      0 / 2 / 85
    M8            0         0     0.00%      0 / 0 / 0
 
-The congestion maps before and after are ``top-congestion-before.png`` and
+The placed top of the final run is shown in ``tufa_hnf_placed.png``, drawn by
+``make -f flow/flow.mk tufa_hnf-picture``, with the dense east-end fence and the
+telemetry fence in the middle of the spine. The congestion maps before and
+after are ``top-congestion-before.png`` and
 ``top-congestion-after.png``. They show global-route usage in gcells of
 0.57 um, from dark blue through blue and green to yellow at 85%, with
 overflowed gcells orange (one or two) and red (three or more), tile outlines in
