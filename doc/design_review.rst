@@ -38,8 +38,9 @@ and passed.
        The count is held at 0 while ``scan_en`` is low, and every phase is low
        while ``test_clk`` is stopped low.
      - test=test_clocks, shift simulation (not yet run), four-state reset
-       simulation (not yet run)
-     - partly: test=test_clocks passed, the shift and four-state simulations are open
+       check
+     - partly: test=test_clocks and the four-state reset check passed, the
+       shift simulation is open
    * - S2
      - A 48- or 56-byte window leaves the tagged TCP header of every full-load
        frame outside it, so none is rewritten. At 72 or 80 bytes tile 7 needs
