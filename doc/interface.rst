@@ -27,8 +27,8 @@ Parameter                     Value    Meaning
 ``WINDOW_SEGMENTS``           4        Segments in a window, ceil(WINDOW_BYTES/16)
 ``LOOKAHEAD_SEGMENTS``        3        Segments of the next beat held by the top
 ``TILE_SCAN_CHAINS``          8        Scan chains in each tile
-``TOP_SCAN_CHAINS``           24       Scan chains of the top's own flops
-``SCAN_CHAINS``               88       Scan ports of the top, 8 x 8 + 24
+``TOP_SCAN_CHAINS``           45       Scan chains of the top's own flops
+``SCAN_CHAINS``               109      Scan ports of the top, 8 x 8 + 45
 ``LATENCY``                   14       Cycles from an input beat to its output beat
 ============================  =======  ==============================================
 
@@ -139,8 +139,8 @@ Port                   Direction  Width       Function
 ``ring_in_data``       in         16          Ring word
 ``ring_out_valid``     out        1           Ring word valid
 ``ring_out_data``      out        16          Ring word
-``scan_in``            in         88          Scan chain inputs
-``scan_out``           out        88          Scan chain outputs
+``scan_in``            in         109         Scan chain inputs
+``scan_out``           out        109         Scan chain outputs
 ``scan_phase``         out        2           Shift phase count, see 7.2
 =====================  =========  ==========  =================================================
 
@@ -507,15 +507,17 @@ protection. The phase counter clears only on edges of ``test_clk``, so
 first shift.
 
 The scan ports of each group are listed below. Tile t's chain c is on port
-8t + c, and the top's chain j of group g on port 64 + 6g + j.
+8t + c. The top's own chains follow from port 64, group by group, and each
+group has as many as its share of the top's flops needs for chains of equal
+length (``GROUP_SCAN_CHAINS`` in the RTL package).
 
 =======  ======================  ===========================
 Group    Tiles                   Scan ports
 =======  ======================  ===========================
-0        0, 1                    0 to 15, 64 to 69
-1        2, 3                    16 to 31, 70 to 75
-2        4, 5                    32 to 47, 76 to 81
-3        6, 7                    48 to 63, 82 to 87
+0        0, 1                    0 to 15, 64 to 77
+1        2, 3                    16 to 31, 78 to 88
+2        4, 5                    32 to 47, 89 to 98
+3        6, 7                    48 to 63, 99 to 108
 =======  ======================  ===========================
 
 8. Tile ports

@@ -63,11 +63,22 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 # Scan ports of each group's chains, from west. Tile t's chain c is on
-# top port 8t + c, and the top's own chains follow from port 64.
-set chain_ports [dict get {
-    hnf_tile {{0 1 2 3 4 5 6 7}}
-    tufa_hnf {{64 65 66 67 68 69} {70 71 72 73 74 75} {76 77 78 79 80 81} {82 83 84 85 86 87}}
-} $level]
+# top port 8t + c, and the top's own chains follow from port 64, group by
+# group, in the counts of the RTL package.
+if {$level eq "hnf_tile"} {
+    set chain_ports {{0 1 2 3 4 5 6 7}}
+} else {
+    set chain_ports {}
+    set port 64
+    foreach count $group_scan_chains {
+        set ports {}
+        for {set chain 0} {$chain < $count} {incr chain} {
+            lappend ports $port
+            incr port
+        }
+        lappend chain_ports $ports
+    }
+}
 
 proc flop_location {inst} {
     global dbu

@@ -23,7 +23,12 @@ package hnf_pkg;
   // Scan ports
   // ------------------------------------------------------------------
   localparam int TILE_SCAN_CHAINS   = 8;
-  localparam int TOP_SCAN_CHAINS    = 24;
+
+  // Top chains per shift group, set from each group's flop count (4,145,
+  // 3,239, 2,979 and 2,976 scan flops) so that every top chain holds 294
+  // to 298 flops. Group 0 carries the shared control.
+  localparam logic [GROUPS-1:0][7:0] GROUP_SCAN_CHAINS = {8'd10, 8'd10, 8'd11, 8'd14};
+  localparam int TOP_SCAN_CHAINS    = 14 + 11 + 10 + 10;
   localparam int SCAN_CHAINS        = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // ------------------------------------------------------------------

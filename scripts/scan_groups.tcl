@@ -157,17 +157,18 @@ proc check_level {level} {
     } else {
         set per_group {0 0 1 0 2 0 3 0}
         dict for {chain group} $chain_group { dict incr per_group $group }
-        result $level "chains by group" "[dict values $per_group]" "6 6 6 6" \
-            [expr {[dict values $per_group] eq {6 6 6 6}}]
+        result $level "chains by group" "[dict values $per_group]" "14 11 10 10" \
+            [expr {[dict values $per_group] eq {14 11 10 10}}]
 
-        # The scan port budgets take group g's chains on ports 64 + 6g to
-        # 69 + 6g
+        # The scan port budgets take group g's chains on consecutive ports
+        # from 64, 14, 11, 10 and 10 of them, as the RTL package sets
         set misplaced {}
         dict for {chain group} $chain_group {
-            if {$chain < 64 || ($chain - 64) / 6 != $group} { lappend misplaced "$chain in group $group" }
+            set expected [expr {$chain < 64 ? -1 : ($chain < 78 ? 0 : ($chain < 89 ? 1 : ($chain < 99 ? 2 : ($chain < 109 ? 3 : -1))))}]
+            if {$expected != $group} { lappend misplaced "$chain in group $group" }
         }
         result $level "chain ports of each group" \
-            [expr {[llength $misplaced] ? "[llength $misplaced] off, first [lindex $misplaced 0]" : "64 + 6g to 69 + 6g"}] \
+            [expr {[llength $misplaced] ? "[llength $misplaced] off, first [lindex $misplaced 0]" : "64-77, 78-88, 89-98, 99-108"}] \
             "" [expr {[llength $misplaced] == 0}]
     }
 

@@ -3,11 +3,16 @@
 # Top scan port budgets
 # ----------------------------------------------------------------------
 
-# Tile t's chain c is on scan port 8t + c and the top's chain j of group g
-# on port 64 + 6g + j.
+# Tile t's chain c is on scan port 8t + c. The top's own chains follow
+# from port 64, 14, 11, 10 and 10 of them for groups 0 to 3.
 proc scan_group {port} {
     regexp {\[([0-9]+)\]$} [get_full_name $port] -> index
-    return [expr {$index < 64 ? $index / 16 : ($index - 64) / 6}]
+    if {$index < 64} { return [expr {$index / 16}] }
+    set group 0
+    foreach first {78 89 99} {
+        if {$index >= $first} { incr group }
+    }
+    return $group
 }
 
 # ----------------------------------------------------------------------

@@ -18,9 +18,14 @@ set telemetry_layer    M7
 set routability_driven 0
 set place_density      0.55
 set fence_density      0.5
+set east_growth        1.25
+set east_density       0.35
 set max_displacement   {60 40}
 set tie_separation     1.0
 set bump_pitch         50.0
+
+# Top scan chains of shift groups 0 to 3, as in the RTL package
+set group_scan_chains  {14 11 10 10}
 
 # M7 straps, shared by the grid and the telemetry pins that avoid them
 set m7_strap_width     0.544
