@@ -237,7 +237,7 @@ if {$::env(HNF_LEVEL) eq "tufa_hnf" && [load tufa_hnf]} {
     }
 
     # Fences, within half a micron of the spine that the tile rows leave
-    foreach {name low high} [list telemetry [expr {$width / 3}] [expr {2 * $width / 3}] east_end [expr {$width - 60}] $width] {
+    foreach {name low high} [list telemetry [expr {$width / 3}] [expr {2 * $width / 3}] east_end [expr {$width - $width / 5}] $width] {
         set region [$block findRegion $name]
         set inside 0
         if {$region ne "NULL"} {

@@ -161,8 +161,14 @@ foreach bterm [$block getBTerms] {
 }
 set east_end [backward_cone $output_nets {u_merge.tx_* u_merge.u_compaction.*}]
 
-# They fill the east end of the spine, from the die edge inward
-set east_width [on_grid [expr {[cell_area $east_end] / $fence_density / ($spine_high - $spine_low)}] $site_width]
+# They fill the east end of the spine, from the die edge inward. The fence
+# is sized for what it holds after the clock tree and hold repair, which
+# grew its synthesized area by 22% in run 2 of the top route record (2,129
+# to 2,602 um2, with 850 clock cells and 300 hold buffers), at the density
+# that leaves the network's cut nets and the clock's spacing rules room.
+set east_area  [expr {[cell_area $east_end] * $east_growth}]
+set east_width [on_grid [expr {$east_area / $east_density / ($spine_high - $spine_low)}] $site_width]
+puts [format "east end: %.0f um2 synthesized, %.0f um2 expected after repair" [cell_area $east_end] $east_area]
 if {$east_width > $die_width / 5} {
     error "east-end fence would be $east_width um wide; its cell selection is wrong"
 }
