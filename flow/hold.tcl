@@ -24,7 +24,10 @@ estimate_parasitics -placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+# Routing took up to 6.5 ps of shift hold slack on the tile's gated
+# registers against placement estimates, so shift keeps twice the margin.
+set hold_margin [dict get {func 6 shift 12} $::env(HNF_MODE)]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 legalize
 check_placement -verbose
 global_connect
