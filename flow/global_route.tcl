@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 source flow/$level/settings.tcl
-load_stage placed
+load_stage [expr {[info exists ::env(HNF_FROM)] ? $::env(HNF_FROM) : "placed"}]
 read_constraints flow
 
 set reports $build/reports

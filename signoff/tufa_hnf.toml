@@ -60,3 +60,50 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 1.333]
 output_ns = [0.0, 1.333]
+
+# ---- Crossings ----
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_sync.first_stage"]
+reason = "core reset pin, asserted at any time and released through two plain flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.u_sync.first_stage", "u_ring_core_reset_sync.u_sync.first_stage"]
+reason = "ring reset pin, released through two plain flops on ring_clk and, for the core side of both handshakes, on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_registers.u_commit_request.request", "u_top_registers.u_commit_response.acknowledge", "u_top_registers.u_snapshot_request.request", "u_top_registers.u_snapshot_response.acknowledge"]
+reason = "levels of the four-phase commit and snapshot handshakes, each held until the other side answers, through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_registers.u_ring_reset.node_reset"]
+reason = "stretched ring node reset, held for three ring_clk cycles, into a two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_registers.max_length_shadow", "u_top_registers.min_length_shadow"]
+to     = ["u_top_registers.max_length", "u_top_registers.min_length"]
+reason = "the shadow copy loads the active copy only while core_apply is high, which follows the commit request synchronized into clk; shadow writes are refused from the commit until its end"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_registers.snapshot", "u_top_registers.u_snapshot_response.error"]
+to     = ["u_top_registers.u_node.out_data", "u_top_registers.u_snapshot_request.failed"]
+reason = "the ring side reads the snapshot and its error flag only after the snapshot acknowledge, synchronized into ring_clk, has risen, and both hold until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_registers.u_commit_response.error"]
+to     = ["u_top_registers.u_commit_request.failed"]
+reason = "the ring side reads the commit error only after the commit acknowledge, synchronized into ring_clk, has risen, and it holds until the next request"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+reason = "scan inputs reach only the SI pins of each tile chain's first flop, which scan_en low blocks outside shift; a tile chain starts on its ring-clock flops, and in shift every flop of a group runs on the group's shift clock"
