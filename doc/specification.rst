@@ -253,30 +253,32 @@ compaction and output registers) and telemetry bits 128g to 128g+127. The
 registers that write the wrapped windows of tiles 5 to 7 into the next beat
 belong to segments 0 to 2, so to groups 0 and 1. The top's shared control
 (ring node, registers, handshakes, counters and reset synchronizers) runs on
-the clocks of group 0. Each group has six top chains.
+the clocks of group 0. Each group has as many top chains as its flops need
+for chains of equal length, 14, 11, 10 and 10.
 
 The share of each group in the stitched netlists is given below. A tile holds
-5,504 scan flops in eight chains of 688, and the top 13,339 in 24 chains. The
-figures come from run top-scan.
+5,504 scan flops in eight chains of 688, and the top 13,339 in 45 chains. The
+flop counts come from run top-scan, and the chain lengths are those that the
+chain counts give.
 
-=====  ======  ==========  =========  ======  ======  ===========
+=====  ======  ==========  =========  ======  ======  ================
 Group  Tiles   Tile flops  Top flops  Total   Share   Top chains
-=====  ======  ==========  =========  ======  ======  ===========
-0      0, 1    11,008      4,145      15,153  26.4%   690 to 691
-1      2, 3    11,008      3,239      14,247  24.8%   539 to 540
-2      4, 5    11,008      2,979      13,987  24.4%   496 to 497
-3      6, 7    11,008      2,976      13,984  24.4%   496
+=====  ======  ==========  =========  ======  ======  ================
+0      0, 1    11,008      4,145      15,153  26.4%   14 of 296 to 297
+1      2, 3    11,008      3,239      14,247  24.8%   11 of 294 to 295
+2      4, 5    11,008      2,979      13,987  24.4%   10 of 297 to 298
+3      6, 7    11,008      2,976      13,984  24.4%   10 of 297 to 298
 All            44,032      13,339     57,371  100%
-=====  ======  ==========  =========  ======  ======  ===========
+=====  ======  ==========  =========  ======  ======  ================
 
 The limit is 30% for each group, which every group meets. Assigning the top's
 flops by floorplan column instead would give group 3 the east end. The tile's
-chains are equal. The top's chains differ by 39%, against the 5% to which the
-chains of a level must be balanced, because group 0 holds the shared control
-and groups 0 and 1 the wrap registers while each group has six chains. No
-choice of six chains a group can meet it. Moving the shared control to groups
-2 and 3 and giving the top at least 25 chains would, and is not done. The shift
-length is set by the longest chain, 691 flops.
+chains are equal. Group 0 holds the shared control and groups 0 and 1 the wrap
+registers, so the groups differ in size, and six chains a group left the top's
+chains 39% apart. The chain count of each group is therefore set from its
+flops, which keeps the top's chains within 1.4% of each other against the 5%
+to which the chains of a level must be balanced. The top's chains are shorter
+than the tile's, and the shift length is set by the tile's chains, 688 flops.
 
 6. Resets
 =========
@@ -356,13 +358,13 @@ that no snapshot register changes while a tile can answer a read from it.
 The block has full scan with the ICGs' SE pins on ``scan_en``. Every chain lies
 inside one group, so no chain crosses between phases and none needs a lockup
 latch. The tile has eight chains, which go straight to top-level scan ports.
-The top has 24 chains of its own flops, six in each group. The scan port of
+The top has 45 chains of its own flops, 14, 11, 10 and 10 in groups 0 to 3. The scan port of
 each chain is given in Tufa-HNF interface, section 7.2. The scan ports are
 declared in the RTL with outputs tied low, so that the tile's LEF and RTL
 agree, and scan insertion connects them.
 
 Chains are stitched after placement by location, inside each group. A tile
-chain holds 688 flops and a top chain 496 to 691, as section 5 tabulates.
+chain holds 688 flops and a top chain 294 to 298, as section 5 tabulates.
 Within a chain the flops of the ring tree come first and those of each clock
 branch follow one another, so that a chain crosses between branches only a
 few times and needs little hold delay. Each chain's order is written to

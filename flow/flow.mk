@@ -82,7 +82,7 @@ hnf_tile-scan: hnf_tile-pdn
 	$(call stage,hnf_tile,scan,$(BUILD)/hnf_tile/scan.odb,$(BUILD)/hnf_tile/pdn.odb,$(HNF_ROOT)/flow/scan.tcl)
 
 hnf_tile-place: hnf_tile-scan
-	$(call stage,hnf_tile,place,$(BUILD)/hnf_tile/placed.odb,$(BUILD)/hnf_tile/scan.odb $(TILE_SDC),$(HNF_ROOT)/flow/place.tcl)
+	$(call stage,hnf_tile,place,$(BUILD)/hnf_tile/placed.odb,$(BUILD)/hnf_tile/scan.odb $(TILE_SDC) $(HNF_ROOT)/flow/fences.tcl,$(HNF_ROOT)/flow/place.tcl)
 
 hnf_tile-report: hnf_tile-place
 	$(call stage,hnf_tile,report,$(BUILD)/hnf_tile/reports/summary.txt,$(BUILD)/hnf_tile/placed.odb $(TILE_SDC),$(HNF_ROOT)/flow/report.tcl)
@@ -100,7 +100,7 @@ tufa_hnf-scan: tufa_hnf-pdn
 	$(call stage,tufa_hnf,scan,$(BUILD)/tufa_hnf/scan.odb,$(BUILD)/tufa_hnf/pdn.odb,$(HNF_ROOT)/flow/scan.tcl)
 
 tufa_hnf-place: tufa_hnf-scan
-	$(call stage,tufa_hnf,place,$(BUILD)/tufa_hnf/placed.odb,$(BUILD)/tufa_hnf/scan.odb $(TOP_SDC),$(HNF_ROOT)/flow/place.tcl)
+	$(call stage,tufa_hnf,place,$(BUILD)/tufa_hnf/placed.odb,$(BUILD)/tufa_hnf/scan.odb $(TOP_SDC) $(HNF_ROOT)/flow/fences.tcl,$(HNF_ROOT)/flow/place.tcl)
 
 tufa_hnf-report: tufa_hnf-place
 	$(call stage,tufa_hnf,report,$(BUILD)/tufa_hnf/reports/summary.txt,$(BUILD)/tufa_hnf/placed.odb $(TOP_SDC),$(HNF_ROOT)/flow/report.tcl)

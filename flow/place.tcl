@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/$level/settings.tcl
+source flow/fences.tcl
 load_stage scan
 read_constraints flow
 
@@ -104,19 +105,17 @@ global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_dr
 # Repair
 # ----------------------------------------------------------------------
 
-# A level with fences may let legalising move a cell farther than the
-# default of 500 sites and 100 rows, to clear a fence edge that global
-# placement crowded.
-set legalize_limit [expr {[info exists max_displacement] ? [list -max_displacement $max_displacement] : {}}]
-
+# Repair buffers that land inside a fence join it, since legalising can
+# move a cell only 60 um sideways and 40 um up or down, and the east-end
+# fence spans the spine (DPL-0036 on eight buffers of select trees there).
 estimate_parasitics -placement
 repair_design
 join_fences
-detailed_placement {*}$legalize_limit
+legalize
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 join_fences
-detailed_placement {*}$legalize_limit
+legalize
 optimize_mirroring
 check_placement -verbose
 
