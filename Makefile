@@ -101,9 +101,16 @@ signoff:
 	-$(SIGNOFF) run signoff/hnf_tile.toml -j $(THREADS) --out build/signoff/hnf_tile
 	-$(SIGNOFF) run signoff/tufa_hnf.toml -j $(THREADS) --out build/signoff/tufa_hnf
 	$(MAKE) own-checks
+	$(MAKE) handoff-views
 
 # ----------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------
 
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+-include flow/handoff.mk
