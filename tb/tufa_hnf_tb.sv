@@ -17,6 +17,7 @@ module tufa_hnf_tb;
   localparam int  SEGMENTS         = 8;
   localparam int  COUNTERS         = 68;
   localparam int  FRAME_OVERHEAD   = 20;
+  localparam int  SCAN_PORTS       = hnf_pkg::SCAN_CHAINS;
 
   // ------------------------------------------------------------------
   // Bench limits
@@ -30,6 +31,7 @@ module tufa_hnf_tb;
   localparam int  RING_SETTLE      = 6;
   localparam int  POLL_LIMIT       = 200;
   localparam int  PULSE_CYCLES     = 2;
+  localparam int  WIDE_PASSES      = 65600;
   localparam real SWEEP_FROM_NS    = 84.0;
   localparam real SWEEP_TO_NS      = 104.0;
   localparam real WATCHDOG_NS      = 300000.0;
@@ -86,9 +88,11 @@ module tufa_hnf_tb;
   logic [15:0]   ring_in_data;
   logic          ring_out_valid;
   logic [15:0]   ring_out_data;
-  logic [87:0]   scan_in;
-  logic [87:0]   scan_out;
   logic [1:0]    scan_phase;
+
+  // Scan ports, sized by the package
+  logic [SCAN_PORTS-1:0] scan_in;
+  logic [SCAN_PORTS-1:0] scan_out;
 
   tufa_hnf dut (
     .clk            (clk),
@@ -1110,6 +1114,8 @@ module tufa_hnf_tb;
     run_case("steps");
     reset_all();
     run_case("corners");
+    reset_all();
+    run_case("short");
     foreach (step_cases[index]) begin
       reset_all();
       run_case(step_cases[index]);
@@ -1669,6 +1675,19 @@ module tufa_hnf_tb;
         fail($sformatf("no counter of %s advanced after the held snapshot, so its snapshot was not tested",
                        node == TOP_NODE ? "the top" : $sformatf("tile %0d", node)));
     end
+
+    // Counters past their first word, read through a snapshot
+    reset_all();
+    load_case("wide_counts", 1'b0);
+    start_play(0, 1'b1);
+    while (play_loop < WIDE_PASSES - 1)
+      @(core_tick);
+    finish_play();
+    for (int index = 0; index < COUNTERS; index++)
+      total[index] = cnt_a[index] * (play_loop + 1);
+    if (total[0] <= 48'hFFFF)
+      fail($sformatf("case wide_counts: tile 0 BAD_VERSION reaches only %0d in %0d passes", total[0], play_loop + 1));
+    check_counters(total, $sformatf("case wide_counts, %0d passes", play_loop + 1));
   endtask
 
   // ------------------------------------------------------------------
@@ -1721,7 +1740,7 @@ module tufa_hnf_tb;
       end
     end
     scan_bits = random_bits_512();
-    scan_in = scan_bits[87:0];
+    scan_in = scan_bits[SCAN_PORTS-1:0];
   end
 
   task automatic stop_clocks();

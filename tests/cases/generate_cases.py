@@ -753,6 +753,95 @@ def case_steps():
         write_case(f'step_{kind}', stream.beats(), step_writes(0x70 | (1 << step)), f'only the {kind} step enabled')
 
 # ----------------------------------------------------------------------
+# Short rewritten frames
+# ----------------------------------------------------------------------
+# Frames of 34 to 64 bytes end in window lane 2 or 3 with every empty
+# count. Each is rewritten, and its options reach as far into the frame
+# as its length allows, so that the NOP step writes bytes of every lane
+# before the end segment as well as of the end segment itself.
+
+SHORT_MIN_LENGTH = 33
+
+
+def short_options(rng, length):
+    """ICMP frame whose options end where the frame or the window allows."""
+    tags = rng.randrange(2) if length >= 18 + 20 else 0
+    layer3 = 18 if tags else 14
+    ihl = min((length - layer3) // 4, (model.WINDOW_BYTES - layer3) // 4)
+    payload = rng.randrange(length - layer3 - 4 * ihl + 1)
+    return ip_frame(rng, tags=tags, ihl=ihl, protocol=ICMP, dscp=rng.choice(STEP_DSCP_MOVED),
+                    ttl=rng.randrange(1, 256), payload=payload, length=length, addresses='random')
+
+
+def short_layer4(rng, length):
+    """TCP, UDP, later fragment or ICMP frame that fits the given length."""
+    tags = rng.randrange(2) if length >= 18 + 20 else 0
+    layer3 = 18 if tags else 14
+    kinds = [(ICMP, 0, DONT_FRAGMENT), (TCP, 0, 185)]
+    if layer3 + 20 + 8 <= length:
+        kinds.append((UDP, 8, DONT_FRAGMENT))
+    if layer3 + 20 + 20 <= length:
+        kinds.append((TCP, 20, DONT_FRAGMENT))
+    protocol, layer4, fragment = rng.choice(kinds)
+    ihl = rng.randrange(5, min(length - layer3 - layer4, model.WINDOW_BYTES - layer3) // 4 + 1)
+    payload = rng.randrange(length - layer3 - 4 * ihl - layer4 + 1)
+    flags = rng.randrange(256)
+    if flags & 0x03 == 0x03:
+        flags &= ~0x02
+    return ip_frame(rng, tags=tags, ihl=ihl, protocol=protocol, dscp=rng.choice(STEP_DSCP_MOVED),
+                    ttl=rng.randrange(1, 256), tcp_flags=flags, payload=payload, length=length,
+                    fragment=fragment, l4_header=fragment == DONT_FRAGMENT, addresses='random')
+
+
+def case_short():
+    rng = random.Random(2006)
+    stream = Stream(rng)
+    frames = []
+
+    def placed(make, length):
+        def maker(rng):
+            frame = make(rng, length)
+            frames.append((stream.position, frame))
+            return frame
+        return maker
+
+    makers = {}
+    for length in range(34, model.WINDOW_BYTES + 1):
+        makers[f'options_{length}'] = placed(short_options, length)
+        makers[f'layer4_{length}'] = placed(short_layer4, length)
+    place_everywhere(rng, stream, makers)
+    writes = step_writes(0x7F) + [(TOP, MIN_LENGTH, SHORT_MIN_LENGTH)]
+    write_case('short', stream.beats(), writes, 'rewritten frames ending in window lanes 2 and 3')
+
+    # Every frame passes and is changed
+    config = model.apply_ring_writes(model.BlockConfig(), writes)
+    for tile, frame in frames:
+        result = model.judge(frame, True, config.tiles[tile], config.top.min_length)
+        if result.verdict != 'PASS' or result.data == frame:
+            raise ValueError(f'short frame of {len(frame)} bytes at tile {tile}: {result.verdict}, not rewritten')
+
+# ----------------------------------------------------------------------
+# Counters past 16 bits
+# ----------------------------------------------------------------------
+# One beat, looped by the testbench more than 65,536 times, so that the
+# tile 0 and top counters carry into their second word. A 64-byte frame
+# with version 6 fills segments 0 to 3, and four orphans follow it.
+
+
+def case_wide_counts():
+    rng = random.Random(5006)
+    stream = Stream(rng)
+    stream.frame(ip_frame(rng, version=6, payload=10))
+    stream.continuation(SEGMENTS - 4)
+    beats = stream.beats()
+    if len(beats) != 1:
+        raise ValueError(f'wide_counts: {len(beats)} beats, the loop needs one')
+    counts = write_case('wide_counts', beats, [], 'one beat, BAD_VERSION in tile 0 and four orphans')
+    if counts[0] != 1 or counts[64 + 3] != 4 or sum(counts) != 5:
+        raise ValueError(f'wide_counts: counters {counts}')
+
+
+# ----------------------------------------------------------------------
 # Bus protocol departures
 # ----------------------------------------------------------------------
 
@@ -1017,11 +1106,13 @@ def main():
     case_near_miss('mixed4', 2004, 0)
     case_near_miss('mixed5', 2005, 1)
     case_steps()
+    case_short()
     case_protocol()
     case_cuts()
     case_core_reset()
     case_commit_reset()
     case_commit()
+    case_wide_counts()
     return 0
 
 
