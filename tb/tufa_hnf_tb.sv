@@ -31,6 +31,8 @@ module tufa_hnf_tb;
   localparam int  RING_SETTLE      = 6;
   localparam int  POLL_LIMIT       = 200;
   localparam int  PULSE_CYCLES     = 2;
+  localparam int  STREAM_AFTER     = 8;
+  localparam int  WINDOW_READS     = 28;
   localparam int  WIDE_PASSES      = 65600;
   localparam real SWEEP_FROM_NS    = 84.0;
   localparam real SWEEP_TO_NS      = 104.0;
@@ -969,6 +971,78 @@ module tufa_hnf_tb;
                        expected[counter]));
   endtask
 
+  // Counter reads right behind a snapshot, in traffic. Each read that is not refused
+  // returns the previous snapshot before the refused reads and the new one after them.
+  task automatic check_snapshot_window(int node, int gap);
+    logic [17:0] words [$];
+    logic [15:0] got [$];
+    message_t    item;
+    int          first;
+    int          counter;
+    int          held_value;
+    int          new_value;
+    int          status [WINDOW_READS];
+    int          value [WINDOW_READS];
+    int          phase;
+    int          data;
+    string       what;
+
+    // Fastest counter of the node, word 0
+    first = (node == TOP_NODE) ? 64 : 8 * node;
+    counter = first;
+    for (int index = first; index < first + (node == TOP_NODE ? 4 : 8); index++)
+      if (cnt_a[index] > cnt_a[counter])
+        counter = index;
+    item = counter_message(counter, 0);
+    what = $sformatf("reads of %s behind a snapshot, gap %0d", counter_name(counter), gap);
+    ring_read(item.node, item.address, DONE, held_value);
+
+    words.push_back({2'b01, header_word(message(TOP_NODE, 1'b1, SNAPSHOT, 1))});
+    words.push_back({2'b01, 16'h0001});
+    repeat (gap)
+      words.push_back(18'h0);
+    repeat (WINDOW_READS) begin
+      words.push_back({2'b01, header_word(item)});
+      words.push_back({2'b01, 16'h0000});
+    end
+    ring_exchange(words, got);
+    if (got.size() != 2 * WINDOW_READS + 2) begin
+      fail($sformatf("%s: %0d words returned", what, got.size()));
+      return;
+    end
+    if (got[0][15:14] != DONE)
+      fail($sformatf("%s: SNAPSHOT write status %s", what, status_name(int'(got[0][15:14]))));
+    for (int index = 0; index < WINDOW_READS; index++) begin
+      status[index] = int'(got[2*index + 2][15:14]);
+      value[index] = int'(got[2*index + 3]);
+    end
+    poll_idle(SNAPSHOT, data);
+    ring_read(item.node, item.address, DONE, new_value);
+    if (held_value == new_value)
+      fail($sformatf("%s: %s word 0 reads %04x in both snapshots, so the window was not tested", what,
+                     counter_name(counter), held_value));
+
+    // Phase 0 before the refused reads, 1 refused, 2 after them
+    phase = 0;
+    for (int index = 0; index < WINDOW_READS; index++) begin
+      if (status[index] == REFUSED) begin
+        if (phase == 2)
+          fail($sformatf("%s: read %0d refused after a later snapshot value was returned", what, index));
+        phase = 1;
+      end else if (status[index] != DONE) begin
+        fail($sformatf("%s: read %0d status %s", what, index, status_name(status[index])));
+      end else begin
+        if (phase == 1)
+          phase = 2;
+        if (value[index] != (phase == 0 ? held_value : new_value))
+          fail($sformatf("%s: read %0d returns %04x, expected the %s snapshot %04x", what, index, value[index],
+                         phase == 0 ? "previous" : "new", phase == 0 ? held_value : new_value));
+      end
+    end
+    if (phase != 2)
+      fail($sformatf("%s: no refused read followed by a taken one in %0d reads", what, WINDOW_READS));
+  endtask
+
   // ------------------------------------------------------------------
   // Resets and traffic
   // ------------------------------------------------------------------
@@ -1325,9 +1399,11 @@ module tufa_hnf_tb;
   // Run: ring reset alone in mid-traffic and mid-commit
   // ------------------------------------------------------------------
   task automatic test_ring_reset();
-    int          delays [8];
-    int          widths [8];
+    int          delays [10];
+    int          widths [10];
+    bit          stream [10];
     int          data;
+    int          pending;
     longint      release_cycle;
     longint      deadline;
     logic [15:0] read_header;
@@ -1335,8 +1411,9 @@ module tufa_hnf_tb;
     logic [15:0] got [$];
     logic [47:0] total [COUNTERS];
 
-    delays = '{6, 14, 20, 22, 24, 27, 30, 34};
-    widths = '{1, 3, 6, 12, 2, 4, 8, 5};
+    delays = '{6, 14, 20, 22, 24, 27, 30, 34, 2, 3};
+    widths = '{1, 3, 6, 12, 2, 4, 8, 5, 6, 6};
+    stream = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
     read_header = header_word(message(0, 1'b0, TTL_FLOOR, 0));
     lost_header = header_word(message(0, 1'b1, TTL_FLOOR, 0));
     reset_all();
@@ -1350,8 +1427,17 @@ module tufa_hnf_tb;
       // Second configuration into the shadow, then a commit cut by the ring reset
       write_config(cfg_b);
       ring_discard = 1'b1;
-      ring_send_q.push_back({2'b11, header_word(message(TOP_NODE, 1'b1, COMMIT, 0))});
-      ring_send_q.push_back({2'b11, 16'h0001});
+      if (!stream[trial]) begin
+        ring_send_q.push_back({2'b11, header_word(message(TOP_NODE, 1'b1, COMMIT, 0))});
+        ring_send_q.push_back({2'b11, 16'h0001});
+      end
+
+      // Or tile 0 writes back to back into the reset, one of them at tile 0 as its node enters reset
+      if (stream[trial])
+        for (int index = 0; index < delays[trial] + STREAM_AFTER; index += 2) begin
+          ring_send_q.push_back({2'b11, header_word(message(0, 1'b1, TTL_FLOOR + (index / 2) % 3, 0))});
+          ring_send_q.push_back({2'b11, 16'h0FA5 ^ 16'(index)});
+        end
       wait_ring_cycles(delays[trial]);
       ring_rst_n = 1'b0;
       quiet_from = ring_cycle + RING_SETTLE;
@@ -1362,7 +1448,10 @@ module tufa_hnf_tb;
       quiet_to = release_cycle + RING_FIRST_EDGE - 1;
 
       // Words sampled at edges 6 and 7 are lost, the read at edge 8 is taken
-      repeat (RING_FIRST_EDGE - 4)
+      pending = ring_send_q.size();
+      if (pending > RING_FIRST_EDGE - 4)
+        abort_run($sformatf("ring reset trial %0d: %0d words still queued at the release", trial, pending));
+      repeat (RING_FIRST_EDGE - 4 - pending)
         ring_send_q.push_back(18'h0);
       ring_send_q.push_back({2'b11, lost_header});
       ring_send_q.push_back({2'b11, 16'h2455});
@@ -1385,8 +1474,9 @@ module tufa_hnf_tb;
       quiet_from = -1;
       quiet_to = -1;
       if (got.size() != 2 || got[0] != {2'b01, read_header[13:0]} || got[1] != 16'h0000)
-        fail($sformatf("ring reset trial %0d (%0d cycles low, %0d after the commit): read of tile 0 TTL_FLOOR sampled at the eighth edge after release (section 7.1) returned %0d words %p, expected %04x 0000",
-                       trial, widths[trial], delays[trial], got.size(), got, {2'b01, read_header[13:0]}));
+        fail($sformatf("ring reset trial %0d (%0d cycles low, %0d after the %s): read of tile 0 TTL_FLOOR sampled at the eighth edge after release (section 7.1) returned %0d words %p, expected %04x 0000",
+                       trial, widths[trial], delays[trial], stream[trial] ? "first tile 0 write" : "commit",
+                       got.size(), got, {2'b01, read_header[13:0]}));
 
       // Shadows back to reset values, handshakes idle
       check_registers(cfg_b, 1'b1, $sformatf("shadow after ring reset, trial %0d", trial));
@@ -1650,6 +1740,13 @@ module tufa_hnf_tb;
             fail($sformatf("counter %s snapshot changed from %0d to %0d without a snapshot", counter_name(counter),
                            held[counter], again[counter]));
       end
+    end
+
+    // Reads that meet a snapshot in tiles 0 and 7 and the top, on both ring cycle parities
+    for (int gap = 0; gap < 2; gap++) begin
+      check_snapshot_window(0, gap);
+      check_snapshot_window(7, gap);
+      check_snapshot_window(TOP_NODE, gap);
     end
     wait_cycles(120);
     finish_play();
