@@ -1,0 +1,275 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Timing repair of a routed level on extracted wires
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/$level/settings.tcl
+source flow/fences.tcl
+
+# ----------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------
+
+# Each mode is repaired in a session of its own, because OpenSTA crashes
+# when one session reads a second mode's constraints. The last two
+# sessions time the final database in each mode.
+if {![info exists ::env(HNF_MODE)]} {
+    if {![file exists $build/routed.odb]} {
+        error "eco: $build/routed.odb not found"
+    }
+    file mkdir $build/logs
+    foreach {mode from to} {func routed eco_func shift eco_func eco func eco {} shift eco {}} {
+        set session [expr {$to eq "" ? "${mode}_check" : $mode}]
+        set output $build/logs/eco_$session.out
+        if {[catch {exec env HNF_LEVEL=$level HNF_MODE=$mode HNF_FROM=$from HNF_TO=$to \
+                openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+                -log $build/logs/eco_$session.log flow/eco.tcl >& $output}]} {
+            error "eco: $session session failed\n[exec tail -3 $output]"
+        }
+    }
+    exit
+}
+
+set mode    $::env(HNF_MODE)
+set from    $::env(HNF_FROM)
+set to      $::env(HNF_TO)
+set session [expr {$to eq "" ? "${mode}_check" : $mode}]
+set reports $build/reports
+set report  $reports/eco_$session.txt
+set spef    $build/eco_$session.spef
+set started [clock seconds]
+
+proc log_time {step} {
+    global report started
+    set out [open $report a]
+    puts $out [format "%-24s %6d s" "time $step" [expr {[clock seconds] - $started}]]
+    close $out
+}
+
+if {![file exists $build/$from.odb]} {
+    error "eco: $build/$from.odb not found"
+}
+load_stage $from
+set out [open $report w]
+puts $out "ECO session $session, $from.odb to [expr {$to eq "" ? "none" : "$to.odb"}]"
+puts $out ""
+puts $out [format "%-8s %-6s %10s %10s %8s %8s" step corner hold_ps setup_ps hold_end setup_end]
+close $out
+log_time load
+
+# ----------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------
+
+# The platform has one rule set, which sign-off also applies at every
+# corner. Via resistance comes from the platform's setRC.tcl, read by
+# load_stage, and equals sign-off's. Extraction alone annotates nothing
+# in the timer, so the wires go through a SPEF, once for each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+# Port budgets count from the mean clock arrival, so the constraints are
+# read on extracted wires, as sign-off reads them. The SPEF is read again
+# after them, since the timer keeps the reduced wire models that the
+# arrival query built and a later set_load does not reach them.
+set ::clock_tree_built 1
+read_constraints $mode
+set_cmd_units -time ps
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_parasitic_annotation
+
+# See hold.tcl: the clock gates pass no edge in shift with scan enable held
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Worst slack and missing endpoints by corner, with the misses listed
+proc report_slack {step} {
+    global report reports session
+    set out [open $report a]
+    foreach corner {slow fast} {
+        set ends {}
+        foreach side {min max} {
+            set paths [sta::find_timing_paths -path_delay $side -scenes $corner \
+                -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+            dict set ends $side [llength [lsort -unique [lmap path $paths { get_full_name [$path pin] }]]]
+        }
+        puts $out [format "%-8s %-6s %10.2f %10.2f %8d %8d" $step $corner \
+            [worst_slack -min -corner $corner] [worst_slack -max -corner $corner] \
+            [dict get $ends min] [dict get $ends max]]
+        foreach side {min max} {
+            report_checks -path_delay $side -scenes $corner -slack_max 0 -group_path_count 100 \
+                -endpoint_path_count 1 -format end >> $reports/eco_${session}_misses.txt
+        }
+    }
+    close $out
+}
+
+file delete $reports/eco_${session}_misses.txt
+report_slack [expr {$to eq "" ? "final" : "before"}]
+log_time extraction
+
+# A session without an output only reports
+if {$to eq ""} {
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Cells and the pins of each net, to find what repair changes
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap pin [$net getITerms] {
+            set inst [$pin getInst]
+            list [$inst getName] [[$pin getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+        }]]
+    }
+    return $pins
+}
+
+set block [ord::get_db_block]
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+if {[info exists groute_layer_adjustments]} {
+    foreach {layer adjustment} $groute_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+# See route.tcl: the top routes up to M8, given no capacity
+if {$level eq "tufa_hnf"} {
+    set tech       [ord::get_db_tech]
+    set top_level  [[$tech findLayer $max_routing_layer] getRoutingLevel]
+    set power_only [[$tech findRoutingLayer [expr {$top_level + 1}]] getName]
+    set_routing_layers -signal $min_routing_layer-$power_only
+    set_global_routing_layer_adjustment $power_only 1.0
+    set_global_routing_layer_adjustment $max_routing_layer 0.1
+}
+global_route -start_incremental
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+
+# Nets that repair creates or rewires carry no extracted wires, and the
+# timer takes them as bare pins until they are routed and extracted. The
+# hold margin covers the reroute of every net below, which moved the
+# tile's worst fast-corner hold slack by 0.75 ps.
+set hold_margin 2
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+log_time repair
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# Cells that repair left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+set added  0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        incr added
+    }
+}
+set removed 0
+dict for {name master} $masters_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "eco: $added new or resized cells, $removed removed"
+
+# Nothing changed, so the database is saved as read
+if {$added + $removed == 0} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    save_stage $to
+    set out [open $report a]
+    puts $out "repair changed no cell"
+    close $out
+    log_time total
+    exit
+}
+
+legalize
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+log_time placement
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Nets whose pins changed, moved or were added get new guides, and every
+# one of them needs a guide before the detailed router starts.
+global_route -end_incremental
+set pins_after [net_pins]
+set rerouted   0
+dict for {name pins} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        error "eco: net $name has no global route"
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets with new guides"
+log_time global_route
+
+# The detailed router misreads the wires of a routed database in a new
+# session. Kept, they gave half a million violations in the first pass
+# and a crash in the second (DRT checkConnectivity break on a net that
+# repair did not touch). Every signal wire is therefore removed, and the
+# router routes the whole level again on the kept guides.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+file delete $reports/eco_${session}_drc.rpt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $reports/eco_${session}_drc.rpt -droute_end_iter 64 -verbose 1
+if {![file exists $reports/eco_${session}_drc.rpt]} {
+    error "eco: detailed route wrote no violation report"
+}
+if {[file size $reports/eco_${session}_drc.rpt] > 0} {
+    error "eco: detailed route ended with violations, see $reports/eco_${session}_drc.rpt"
+}
+log_time detailed_route
+
+set antenna_violations [check_antennas -report_file $reports/eco_${session}_antennas.rpt]
+if {$antenna_violations > 0} {
+    error "eco: $antenna_violations antenna violations after detailed route"
+}
+
+global_connect
+save_stage $to
+log_time total

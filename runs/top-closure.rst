@@ -1,0 +1,143 @@
+..
+   ----------------------------------------------------------------------
+   top-closure.rst
+   Record of the top's first routed pass and its fixes
+   ----------------------------------------------------------------------
+
+===================================
+Run record: top closure, first pass
+===================================
+
+1. Runs
+=======
+
+Both levels were rebuilt by ``flow/flow.mk`` at eight threads from commit
+0f9fae2 onward. The tile was stitched again in lanes and taken through its
+clock tree, routing, fill, GDS and views. The top was synthesized again for
+its new scan ports, floorplanned with the wider east end, placed, stitched,
+given its clock trees and routed. Its detailed route and sign-off are
+described in section 7.
+
+2. Chain balance
+================
+
+``scripts/scan_groups.tcl`` on the top of run top-route reported its 24
+chains at 496 to 691 flops, 39% apart against 5%. Group 0 holds the shared
+control and groups 0 and 1 the wrap registers, so the groups hold 4,145,
+3,239, 2,979 and 2,976 top flops, and six chains a group cannot be equal.
+The RTL package now sets the chain count of each group from its flops,
+14, 11, 10 and 10, so that the top has 45 chains and 109 scan ports. The
+stitch stage of this run laid the chains as listed below.
+
+=========================  ==============  ==============
+Figure                     Run top-route   This run
+=========================  ==============  ==============
+Top chains                 24              45
+Shortest chain, flops      496             294
+Longest chain, flops       691             298
+Spread                     39.3%           1.4%
+=========================  ==============  ==============
+
+3. East end
+===========
+
+The east-end fence was sized for its synthesized cells at a density of 0.5,
+42.5 x 100.2 um. The clock tree and hold repair of run top-route added 22% to
+its area, and global routing overflowed 53,261 edges there. The floorplan now
+sizes the fence for 1.25 times its synthesized area (2,127 um2) at a density
+of 0.35, which gives 75.9 x 100.2 um. The fence is not split or moved, and
+stays the east end of the spine that the plan gives the compaction network
+and output registers.
+
+The first placement in the wider fence stopped in detailed placement.
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 9 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+A copy of the placement script that saved the database at the failure
+showed eight BUFx3 to BUFx6f buffers of select trees with 33 to 60 pins and
+one inverter at x = 461 to 471 um, inside the fence but in no fence group.
+Their nets reach cells outside the fence, so the net-based joining of the
+placement script left them out, and the nearest row outside the fence lay
+about 50 um away, beyond the 40 um that legalising may move a cell up or
+down. Placement now legalises through the procedure that the later stages
+use, which joins a cell standing inside a fence to that fence first. The
+tile has no fence, and its placement is unchanged by this.
+
+After the clock tree and both hold sessions the fence held the cells below,
+counted on the clock tree database.
+
+=============================  ==============  ==============
+Figure                         Run top-route   This run
+=============================  ==============  ==============
+Fence                          42.5 x 100.2    75.9 x 100.2
+Cells in the east end          18,869          17,424
+Cell area, um2                 2,602.5         2,524.4
+Density after hold repair      about 0.61      0.33
+Clock cells                    850             847
+Hold buffers                   300             925
+=============================  ==============  ==============
+
+The run top-route figures were counted east of x = 430 um.
+
+4. Clock tree and hold
+======================
+
+The clock tree stage took 830 s. Setup after its repair was +5.6 ps at SS
+with the flow's constraints. The func session inserted 2,543 hold buffers and
+the shift session 1,463, against 2,289 and 86 in run top-route. The shift
+session now keeps 12 ps of margin, after the tile lost up to 6.5 ps of shift
+hold slack to routing. The clock skew report of the stage gave the latencies
+below at SS.
+
+.. code-block:: text
+
+   Clock core_clk
+     803.7 source latency u_boundary.g_column[3].u_column.data_q[240]$_DFF_P_/CLK ^
+    -523.3 target latency u_tile6/clk ^
+   Clock ring_clk
+     581.1 source latency u_top_registers.ring_commit_end$_SDFF_PP0_/CLK ^
+    -397.0 target latency u_tile5/ring_clk ^
+
+The tree was built as in run top-route, and no plan of the top's trunk was
+made in this run, so the insertion delays stand as before.
+
+5. Global route
+===============
+
+The route stage's global route ended after fifteen rip-up rounds in 26 min
+39 s, with the final report below.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1434540        795063           55.42%             0 /  0 /  0
+   M3             1835045        813746           44.34%             0 /  1 /  1
+   M4             1369241        778338           56.84%             2 /  0 / 227
+   M5             1310923        408582           31.17%             0 /  4 / 182
+   M6              904053        361498           39.99%             2 /  0 / 241
+   M7             1577835        147492            9.35%             0 /  2 / 96
+   Total          8431637       3304719           39.19%             4 /  7 / 747
+   Total wirelength: 2046686 um
+
+The congestion map of this global route is ``tufa_hnf_route_congestion.png``,
+drawn by ``scripts/congestion_map.py`` from the route stage's heat map. The
+tiles read full, since they block M1 to M6. The spine reads 60 to 90% and
+no longer saturates at the east end. Eight gcells of 320,188 are over 100%,
+all at the mouths of the channels between columns 0, 1 and 2, and the worst
+is 102.9%.
+
+=============================  ==============  ==============
+Figure                         Run top-route   This run
+=============================  ==============  ==============
+Total overflow                 53,261          747
+Largest overflow of one edge   9               2
+Global route wirelength, um    2,350,111       2,046,686
+=============================  ==============  ==============
+
+Detailed routing was started with these 747 edges over, against the rule
+that it starts with none, because a further placement pass would not have
+left time for routing and sign-off in this pass. The overflow is at most two
+tracks an edge.
