@@ -24,28 +24,47 @@ time, test and power the block.
 2. Views
 ========
 
-The views listed below are handed to chip integration. They are built by the
-Makefile from a clean checkout with the installed tools, and ``make signoff``
-rebuilds every level and runs sign-off on it. None has been built yet.
+The views listed below are handed to chip integration. ``make handoff`` builds
+them from the final layouts of both levels into ``build/handoff``, one folder a
+level, and prints a list of their SHA-256 checksums and sizes, which it also
+writes to ``build/handoff/MANIFEST.txt``. ``make signoff`` rebuilds both levels
+from a clean checkout, runs sign-off on each and then builds the views. A view
+that cannot be built fails the target.
 
 =========================  ================================================  ===============================
 View                       Content                                           Corners or modes
 =========================  ================================================  ===============================
-GDS                        Top and tile layout                               none
-LEF                        Top abstract and tile abstract                    none
-Liberty                    Timing model of the top                           SS 0.63 V 100 C, TT 0.70 V 25 C,
-                                                                             FF 0.77 V 0 C
-Netlist                    Verilog of both levels, for timing and LVS        none
-SPEF                       Extracted parasitics of both levels               SS, TT, FF
-SDC                        Constraints of the top                            func, shift, capture
-Scan chain description     Every chain with its group, scan ports and        shift
-                           flops in order
-IR maps                    Static IR of both levels                          full-load and shift workloads
+GDS                        Layout of each level, with fill                   none
+LEF                        Tile abstract, with the pins and obstructions     none
+                           that the top routes against
+Liberty                    Tile timing model, each corner written in a       SS 0.63 V 100 C, TT 0.70 V 25 C,
+                           session of its own                                FF 0.77 V 0 C
+Netlist                    Verilog of each level, and the netlist with       none
+                           supply pins that LVS compares
+SPEF                       Extracted parasitics of each level, one corner    SS, TT, FF
+                           a session
+SDC                        Constraints of each level as sign-off reads       func, shift, capture
+                           them, written out flat
+Scan chain description     Every chain with its ports, group, phase,         shift
+                           length and flops in order
+IR maps                    Static IR of each level                           full-load and shift workloads
 =========================  ================================================  ===============================
+
+The top's SPEF holds the top's own nets up to the tile pins, and each tile's
+inner nets are in the tile's SPEF. The platform has one set of extraction
+rules, so the three corners carry the same resistance and capacitance.
+Coupling between the top's wires over a tile and the tile's wires below is in
+neither file.
+
+Each written SDC was read back alone and gave the same worst setup and hold
+slack as the project's constraints. In shift mode OpenSTA passes no clock edge
+through a clock gate whose SE pin is held high, so a timer that reads the
+shift SDC as written leaves the registers behind the tile's clock gates
+untimed. Sign-off times them. An integration timer should release the case
+analysis on ``scan_en`` for hold in shift mode.
 
 Sign-off figures (timing, IR, utilization, shift-group shares) come only from
 runs recorded in the runs folder of the repository, and each names its run.
-This document gives no measured figure, because none has been made.
 
 3. Clocks
 =========
@@ -148,6 +167,67 @@ and restarts it.
 The scan ports of each group, and the port of every chain, are given in
 Tufa-HNF interface, section 7.2. The scan chain description lists the flops
 of each chain in order.
+
+5.3 Scan chain description
+--------------------------
+
+The scan chain description is one text file for each level,
+``tufa_hnf_scan_chains.txt`` and ``hnf_tile_scan_chains.txt``. It is traced
+from the final database, from each ``scan_in`` port through the SI pins of the
+scan flops to the ``scan_out`` port of the same index, with only buffers and
+inverters between two flops. Text from ``#`` to the end of a line is a comment.
+
+The file holds a line for each chain, then a line for each flop in shift
+order. The fields of a chain line are listed below.
+
+=====  ================  ==========================================
+Field  Example           Content
+=====  ================  ==========================================
+1      ``chain``         Keyword
+2      ``16``            Chain index, the index of its scan ports
+3      ``scan_in[16]``   Scan input port
+4      ``scan_out[16]``  Scan output port
+5      ``1``             Shift group
+6      ``1``             Shift phase
+7      ``688``           Length in flops
+8      ``+``             Polarity at the scan output
+=====  ================  ==========================================
+
+The fields of a flop line are listed below.
+
+=====  ==========  ==========================================
+Field  Example     Content
+=====  ==========  ==========================================
+1      ``flop``    Keyword
+2      ``16``      Chain index
+3      ``0``       Position, 0 at the scan input
+4      ``+``       Polarity
+5      (name)      Instance
+=====  ==========  ==========================================
+
+A bit applied at ``scan_in`` is in the flop at position p after p + 1 pulses
+of its group's shift clock, and reaches ``scan_out`` after as many pulses as
+the chain has flops. The polarity is ``+`` where the flop holds the bit as it
+was applied at ``scan_in`` and ``-`` where it holds its inverse. The ASAP7
+scan flop has only an inverting output, so the polarity alternates along a
+chain unless an inverter lies between two flops.
+
+Group g shifts on phase g, the pulse of shift clock g. In the top's file the
+chains on ports 0 to 63 run through the tiles, tile t's chain c on port
+8t + c, and each tile flop is listed under its tile instance, as
+``u_tile2/INSTANCE``. Tile t shifts in group t/2. The tile's own file gives
+``-`` for group and phase, because a tile takes the group of its instance.
+The top's own chains are on ports 64 to 108, 14, 11, 10 and 10 of them for
+groups 0 to 3.
+
+Instance names are those of the database. A backslash escapes a bracket that
+belongs to a flattened name, so ``u_registers.dscp_shadow\[9\]\[0\]$_SDFFCE_PN1P_``
+is the Verilog escaped identifier ``\u_registers.dscp_shadow[9][0]$_SDFFCE_PN1P_``.
+
+The description is not written when a trace ends short of its scan output or
+reaches two chain pins, when a flop is passed twice or is clocked in another
+group, when a scan flop is in no chain, or when the order differs from the one
+recorded at stitching.
 
 6. Pins
 =======
