@@ -48,25 +48,34 @@ tee -file $reports/route_global.txt [list \
     global_route -allow_congestion -congestion_iterations 15 \
         -congestion_report_file $reports/route_congestion.rpt -verbose]
 
-# Congestion map of the global route, drawn before detailed routing
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -width 1000 $build/route_congestion.png
+# Congestion map of the global route, drawn by scripts/congestion_map.py
 gui::dump_heatmap Routing $reports/route_congestion.csv
-gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 
 # ----------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 5
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20
-legalize
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+set timing [open $reports/route_global_timing.txt w]
+puts $timing [format "setup_wns_ps_slow  %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+puts $timing [format "hold_wns_ps_fast   %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+close $timing
+
+# The resizer routes globally again after every repeater that it inserts,
+# and on the top's 61,000 drivers repair_design had not ended its first
+# pass after 30 minutes. The top goes to detailed routing on the repair of
+# its clock tree stage, and what routing costs it is repaired after.
+if {$level eq "hnf_tile"} {
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 5
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+    legalize
+    check_placement -verbose
+    global_route -start_incremental
+    global_route -end_incremental
+} else {
+    save_stage route_global
+}
 
 repair_antennas -ratio_margin 20 -iterations 5
 check_placement -verbose
