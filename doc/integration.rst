@@ -141,8 +141,9 @@ shift phase counter are outside the scan chains.
 ----------------------------------------
 
 In shift the block divides ``test_clk`` into four shift clocks of 300 MHz, one
-for each group, rising 833 ps apart. Group g holds tiles 2g and 2g+1 and a
-quarter of the top's flops, with 22 scan chains. The package cannot take every
+for each group, rising 833 ps apart. Group g holds tiles 2g and 2g+1, with
+16 chains, and about a quarter of the top's flops, with 14, 11, 10 or 10
+chains. The package cannot take every
 flop shifting on one edge, which is why the groups are staggered.
 
 ``scan_phase`` gives the phase count, registered on ``test_clk``, so that a
@@ -247,7 +248,7 @@ Clocks and test      ``clk``, ``rst_n``, ``ring_clk``,      7       south, at th
                      ``ring_rst_n``, ``test_clk``,
                      ``test_mode``, ``scan_en``
 Register ring        ``ring_*``                             34      south, at the middle channel  M5
-Scan                 ``scan_in``, ``scan_out``,             178     south, at the middle channel  M5
+Scan                 ``scan_in``, ``scan_out``,             220     south, at the middle channel  M5
                      ``scan_phase``
 ===================  =====================================  ======  ============================  ========
 
