@@ -509,7 +509,7 @@ first shift.
 The scan ports of each group are listed below. Tile t's chain c is on port
 8t + c. The top's own chains follow from port 64, group by group, and each
 group has as many as its share of the top's flops needs for chains of equal
-length (``GROUP_SCAN_CHAINS`` in the RTL package).
+length (``GROUP0_SCAN_CHAINS`` to ``GROUP3_SCAN_CHAINS`` in the RTL package).
 
 =======  ======================  ===========================
 Group    Tiles                   Scan ports

@@ -27,8 +27,12 @@ package hnf_pkg;
   // Top chains per shift group, set from each group's flop count (4,145,
   // 3,239, 2,979 and 2,976 scan flops) so that every top chain holds 294
   // to 298 flops. Group 0 carries the shared control.
-  localparam logic [GROUPS-1:0][7:0] GROUP_SCAN_CHAINS = {8'd10, 8'd10, 8'd11, 8'd14};
-  localparam int TOP_SCAN_CHAINS    = 14 + 11 + 10 + 10;
+  localparam int GROUP0_SCAN_CHAINS = 14;
+  localparam int GROUP1_SCAN_CHAINS = 11;
+  localparam int GROUP2_SCAN_CHAINS = 10;
+  localparam int GROUP3_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS    = GROUP0_SCAN_CHAINS + GROUP1_SCAN_CHAINS
+                                    + GROUP2_SCAN_CHAINS + GROUP3_SCAN_CHAINS;
   localparam int SCAN_CHAINS        = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // ------------------------------------------------------------------
