@@ -48,8 +48,13 @@ tee -file $reports/route_global.txt [list \
     global_route -allow_congestion -congestion_iterations 15 \
         -congestion_report_file $reports/route_congestion.rpt -verbose]
 
-# Congestion map of the global route, drawn by scripts/congestion_map.py
+# Congestion map of the global route, for scripts/congestion_map.py. The
+# heat map fills only once it is drawn, so the picture is saved first.
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -width 1000 $build/route_congestion.png
 gui::dump_heatmap Routing $reports/route_congestion.csv
+gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 
 # ----------------------------------------------------------------------
 # Repair on global routes

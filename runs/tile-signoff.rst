@@ -121,11 +121,65 @@ the gated core registers. In func mode the core clock's skew at SS is
 35.5 ps (``scripts/clock_skew.tcl`` on build A). Static IR at shift power is
 0.41% on VDD and 0.44% on VSS (``scripts/ir_shift.tcl`` on build A).
 
-5. Open
+5. Build C
+==========
+
+Build C was made by the flow of commit 0f9fae2 from build B's placement. Its
+chains were stitched again in lanes, and the shift hold session of its clock
+tree stage kept 12 ps of margin in place of 6, which is the fix for build B's
+two misses. The route stage's detailed route ended with no violation. The
+route stage's log was overwritten when the stage was started again by
+mistake, and the database of the first, complete run was kept, after every
+signal net was found routed in it. ``signoff run signoff/hnf_tile.toml -j 4
+--record`` on build C ended as given below.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1191 s
+   PASS  mutants      2 of 2 items passed, 2296 s
+   PASS  drc          3 of 3 items passed, 2938 s
+   SIGNOFF PASS hnf_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+The figures of builds B and C are compared below, from the sign-off reports
+and the own checks.
+
+===============================  ================  ================
+Figure                           Build B           Build C
+===============================  ================  ================
+Setup WNS, func and capture, SS  +36.9 ps          +9.7 ps
+Setup WNS, shift, SS             +682.4 ps         +677.3 ps
+Hold WNS, func, FF               +3.1 ps           +5.1 ps
+Hold WNS, shift, FF              -0.46 ps          +1.7 ps
+Router violations                0                 0
+DRC violations                   0                 0
+LVS                              pass              pass
+Static IR, full load             0.40%             0.42%
+Power, workload                  7.74 mW           7.81 mW
+Placed cells                     23,254            24,215
+Cell area                        3,658 um2         3,757 um2
+Utilization                      64.8%             66.5%
+Hold buffers, share of area      4.31%             6.80%
+SLVT share                       7.74%             7.44%
+Clock latency, core, SS          247 ps            251 ps
+Clock skew                       112.8 ps          121.5 ps
+Mutants, all and control         26 and 18 of 30   28 and 18 of 30
+                                 and 20            and 20
+Shift simulation, final netlist  pass              pass, 8 x 688
+===============================  ================  ================
+
+The wider shift hold margin cost 961 placed cells, most of them hold buffers,
+and 27 ps of func setup slack at SS, which remains positive. The mutant
+figure includes the bench's new checks, and the two survivors are listed
+with their reasons in the top closure record.
+
+6. Open
 =======
 
-Two shift-mode D checks miss hold at FF by 0.46 ps. The shift repair at the
-clock tree kept 6 ps of margin on placement estimates, and routing took it.
-They are listed in ``signoff/pending`` and are left to an ECO on the routed
-database. The tile was built before the chains were laid in lanes (commit
-88ad1c6), so its next build changes the chain order a little.
+No check of the tile is open. The tile's Liberty views, written from build C
+by ``flow/hnf_tile/timing_view.tcl``, were timed without wire parasitics,
+because parasitic extraction alone annotates nothing in OpenSTA (24,790
+drivers unannotated). The top of this pass was built against those views. The
+fix, a SPEF written and read back before the model is written, is made after
+the top's sign-off run of this pass, and changes the views and the top's
+clock tree stage.
