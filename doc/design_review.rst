@@ -114,7 +114,9 @@ and passed.
        crosses a boundary. The spine is planned at 100 um.
      - top placement and global route runs, global route without overflow
      - open: 264 edges at placement (top congestion record), 53,261 after
-       the clock tree, at the east end (top route record)
+       the clock tree, at the east end (top route record), and 747 after the
+       east end was sized for its clock tree and hold buffers, at most two on
+       one edge (top closure record)
    * - M1
      - A frame ending beyond its window with an IPv4 total length longer than
        the frame left unmarked.
