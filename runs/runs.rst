@@ -26,9 +26,13 @@ tile-signoff A      36f2ced   hnf_tile   signoff   +36.2     0       -62.2      
 tile-signoff B      ca5110f   hnf_tile   signoff   +36.9     0       -0.46      0     0           3,658
 top-route 1         ca5110f   tufa_hnf   groute    +5.0      0       n/a        n/a   60,098      n/a
 top-route 2         88ad1c6   tufa_hnf   groute    +5.2      0       n/a        n/a   53,261      n/a
+tile-signoff C      0f9fae2   hnf_tile   signoff   +9.7      0       +1.7       0     0           3,757
+top-closure         06073fe   tufa_hnf   groute    -680.9    n/a     -99.4      n/a   747         n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
 the worst of every mode, which is shift mode at SS for build A and at FF for
-build B. Setup of the top route row is that of its clock tree stage with the
-flow's constraints.
+builds B and C. Setup of the top route rows is that of their clock tree
+stage with the flow's constraints. Setup and hold of the top closure row are
+those of func mode on global-route parasitics, after the clock tree stage's
+repair and no repair after global routing.

@@ -185,3 +185,43 @@ top     98         ``hnf_handshake_request.sv:56``,     Raises the snapshot requ
                                                         the last read a tile answers, and would fail only
                                                         with the ring clock below about 160 MHz
 ======  =========  ===================================  ==================================================
+
+7. Timing on global routes
+==========================
+
+The first route run of this pass went on from its global route to
+``repair_design`` on global-route parasitics, which had not finished its
+first pass after 30 minutes. A stack of the process showed the resizer in
+FastRoute's maze router under ``ensureWireParasitic``, routing each net again
+after every repeater it inserted. The run was stopped, and the top now saves
+its global route, reports its timing there and goes to detailed routing
+without that repair. The second run stopped on the heat map dump (GUI-0072),
+because the map fills only once it is drawn, and the third ran through. Each
+global route gave the same 747 overflowed edges.
+
+Timing on the saved global route, in func mode, is given below with the same
+paths on placement estimates after the clock tree stage.
+
+=====================================  ==================  ==================
+Figure                                 Clock tree stage    Global route
+=====================================  ==================  ==================
+Setup WNS, SS                          +5.6 ps (flow       -680.9 ps
+                                       constraints)
+Hold WNS, FF                           0 ps after repair   -99.4 ps
+Slew violations, SS                    176                 1,559
+Capacitance violations, SS             0                   7
+Path data_q[279] to u_tile6, SS        +400.0 ps           -402.2 ps
+Load on data_q[279] QN                 8.0 fF              53.2 fF
+=====================================  ==================  ==================
+
+The worst setup paths run from scan inputs to the SI pins of the chains' first
+flops and to the tiles' scan inputs, which the functional constraints time
+against the core clock, and from the boundary registers to the tiles' window
+inputs. Their loads grew several times between placement and global routing:
+the QN net of ``u_boundary.g_column[3].u_column.data_q[279]``, which feeds an
+inverter and the next flop's SI, went from 8.0 to 53.2 fF. The spine is used
+at 60 to 90% after the global route, and the router lengthened many nets to
+keep within its capacity. Placement estimates do not see that, so the clock
+tree stage's repair left the nets unbuffered. The fix needs either repair on
+global-route parasitics at a cost the flow can bear, or a spine that is less
+crowded. Neither was tried in this pass.
