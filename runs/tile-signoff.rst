@@ -173,13 +173,26 @@ and 27 ps of func setup slack at SS, which remains positive. The mutant
 figure includes the bench's new checks, and the two survivors are listed
 with their reasons in the top closure record.
 
-6. Open
-=======
+6. Views
+========
 
-No check of the tile is open. The tile's Liberty views, written from build C
-by ``flow/hnf_tile/timing_view.tcl``, were timed without wire parasitics,
-because parasitic extraction alone annotates nothing in OpenSTA (24,790
-drivers unannotated). The top of this pass was built against those views. The
-fix, a SPEF written and read back before the model is written, is made after
-the top's sign-off run of this pass, and changes the views and the top's
-clock tree stage.
+No check of the tile is open. The tile's Liberty views written from build C
+by ``flow/hnf_tile/timing_view.tcl`` were timed without wire parasitics,
+because parasitic extraction alone annotates nothing in OpenSTA. A session
+that repeated the script's steps on build C found 24,790 drivers without
+wires. The script now writes the extracted wires to a SPEF and reads it back
+before the model is written. The views were written again from build C, and
+two arcs of port ``rw_data[0]`` and ``win_data[0]`` changed as listed below.
+
+=====================================  ==========  ==========  ==========  ==========
+Arc, first table entry                 SS before   SS after    FF before   FF after
+=====================================  ==========  ==========  ==========  ==========
+``clk`` to ``rw_data[0]``, rise        251.5 ps    313.8 ps    140.6 ps    186.6 ps
+Hold of ``win_data[0]`` on ``clk``     57.0 ps     100.3 ps    41.9 ps     80.5 ps
+=====================================  ==========  ==========  ==========  ==========
+
+The top of the top closure record was placed, stitched and given its clock
+trees against the views from before the fix, so its tree and hold repair at
+the tile ports rest on clock-to-output times 46 to 62 ps short and hold
+requirements 38 to 43 ps short. Its clock tree stage runs again on the new
+views.

@@ -16,12 +16,17 @@ set_parasitics_estimate
 # model would otherwise count into every arc.
 set ::hnf_timing_view 1
 # Budgets follow the built tree, so the final view reads the constraints
-# on extracted wires and is extracted again after the loads are set.
+# on extracted wires and reads the wires again after the loads are set.
+# Extraction alone annotates nothing in the timer (24,790 drivers were left
+# without wires), so the wires pass through a SPEF.
 if {$source eq "6_final"} {
     set ::clock_tree_built 1
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/hnf_tile_view_$process.spef
+    read_spef $build/hnf_tile_view_$process.spef
     read_constraints flow
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_spef $build/hnf_tile_view_$process.spef
+    report_parasitic_annotation
 } else {
     read_constraints flow
     estimate_parasitics -placement
