@@ -311,14 +311,18 @@ not use it in test mode.
 10. Not yet delivered
 =====================
 
-No view has been built and no run has been made. The items below are open.
+The tile is signed off (tile sign-off record, build C), and ``make handoff``
+builds its views. The top is placed, stitched and has its clock trees and a
+global route, but it is not routed in detail, so none of its views exists and
+it is not signed off. The items below are open.
 
-* Every view of section 2.
-* Sign-off of both levels in every mode, and the shift-group and IR figures.
-* The clock insertion delays, the final pin positions and the bump positions
-  used for IR.
-* The throughput and latency of the full-load workload, which the testbench
-  reports.
+* The top's GDS, netlists, SPEF, SDC, scan chain description and IR maps.
+* Sign-off of the top in every mode, flat timing across both levels, and the
+  top's static IR at full load and at shift power.
+* The clock insertion delays of the top, which its routed tree sets. The
+  tile's own insertion delay of the core clock is 251 ps at SS and 145 ps at
+  FF (tile sign-off record, build C).
+* The final pin positions, which the top's routed LEF gives.
 
 Each of these comes from a run recorded in the runs folder, and this document
 will cite that run when it exists.
