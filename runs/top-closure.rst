@@ -225,3 +225,57 @@ keep within its capacity. Placement estimates do not see that, so the clock
 tree stage's repair left the nets unbuffered. The fix needs either repair on
 global-route parasitics at a cost the flow can bear, or a spine that is less
 crowded. Neither was tried in this pass.
+
+8. Global route settings tried
+==============================
+
+The detailed route of the third run was stopped in its first iteration,
+which had reached 40% with 6,609 violations after 12 minutes, because it
+could not end before the end of the pass and its timing on global routes was
+far from met. Three global routes of the clock tree database were run
+instead, each with one change from the route stage, to see whether routing
+settings alone shorten the lengthened nets. Each was judged in func mode on
+global-route parasitics, with the tile views from before the fix of the tile
+sign-off record, as the route stage had them.
+
+=============================  ============  ============  ============  ============
+Figure                         Route stage   Adjustment    Critical      CUGR
+                                             0.2           nets first    router
+=============================  ============  ============  ============  ============
+Total overflow                 747           318           1,207         75,691
+Wirelength, m                  2.047         1.974         2.052         2.104
+Setup WNS, SS, ps              -680.9        -880.9        -633.6        -605.3
+Setup TNS, SS, ps              not taken     -40,533       -39,705       -72,360
+Hold WNS, FF, ps               -99.4         -68.3         -42.5         -37.9
+Slew violations, SS            1,559         1,064         1,610         1,432
+Capacitance violations, SS     7             2             6             30
+Run time                       26 min        11 min        21 min        2 min
+=============================  ============  ============  ============  ============
+
+The critical-nets column ran ``global_route -critical_nets_percentage 30
+-resistance_aware``, and the CUGR column ``global_route -use_cugr``. A 0.2
+adjustment on M2 to M6 cut the overflow to 318 and a third of the slew
+violations, but no setting brought the slew violations near the 176 that
+placement estimates show, so the long nets need buffers placed on global
+routes. That is left to the next pass, with the top's clock tree stage run
+again on the corrected tile views.
+
+9. Open
+=======
+
+The items below are open after this pass, each listed in
+``signoff/pending`` where it is a target.
+
+- The top is not routed in detail, and no sign-off run, flat timing, static
+  IR, final shift simulation or hand-off view of the top exists.
+- Buffering of the nets that global routing lengthens, at a cost the route
+  stage can bear, and the top's global route without overflow.
+- The top's clock tree plan: trunk, buffer sizes and target latency. The
+  tree was built as in run top-route, with 803.7 ps to the latest top core
+  register and 523.3 ps to the clock pin of tile 6 at SS.
+- The clock tree stage of the top again, on the tile views timed with wires.
+- The post-route ECO of ``flow/eco.tcl`` reroutes every net. It is not yet a
+  stage of the flow.
+- The proof for the false paths between shift clocks is
+  ``scripts/scan_description.tcl``, which fails on an SI fed from another
+  group. It ran on the tile and on test copies of the top, not on a final top.
