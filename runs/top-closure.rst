@@ -276,6 +276,10 @@ The items below are open after this pass, each listed in
 - The clock tree stage of the top again, on the tile views timed with wires.
 - The post-route ECO of ``flow/eco.tcl`` reroutes every net. It is not yet a
   stage of the flow.
+- The tile's placed abstract and its final views write the same files. A
+  change to the view script reran the abstract stage, which overwrote the
+  final views, and they were written again by hand. The two need names of
+  their own.
 - The proof for the false paths between shift clocks is
   ``scripts/scan_description.tcl``, which fails on an SI fed from another
   group. It ran on the tile and on test copies of the top, not on a final top.
