@@ -283,3 +283,26 @@ The items below are open after this pass, each listed in
 - The proof for the false paths between shift clocks is
   ``scripts/scan_description.tcl``, which fails on an SI fed from another
   group. It ran on the tile and on test copies of the top, not on a final top.
+
+10. Clock tree on the corrected tile views
+==========================================
+
+The top's clock tree stage ran again, in 690 s, on the tile views written with
+wires (commit d8fc24a), from the same stitched database. Its figures are set
+against the first run of this pass below.
+
+=================================  ==============  ==============
+Figure                             Old views       New views
+=================================  ==============  ==============
+Setup WNS after repair, SS         +5.6 ps         +5.1 ps
+Hold buffers, func                 2,543           2,676
+Hold buffers, shift                1,463           1,510
+Latest top core register, SS       803.7 ps        914.2 ps
+Tile clock pin named, SS           523.3 ps        558.6 ps
+=================================  ==============  ==============
+
+The tree builder balances the top's registers against each tile's clock pin
+plus the tile's own insertion delay, which the new views give about 60 ps
+longer, so the top's core registers are now reached after more than a clock
+period. A plan of the top's trunk that shortens the tiles' branches is the
+first item of the next pass.
