@@ -306,3 +306,9 @@ plus the tile's own insertion delay, which the new views give about 60 ps
 longer, so the top's core registers are now reached after more than a clock
 period. A plan of the top's trunk that shortens the tiles' branches is the
 first item of the next pass.
+
+Its global route by the route stage, in 19 min 49 s, ended with 824
+overflowed edges and 2,055,353 um of wire. On global-route parasitics setup
+was -739.9 ps at SS and hold -90.0 ps at FF in func mode, against -680.9 and
+-99.4 ps on the old views. The detailed route that followed was stopped at
+the end of the pass.
