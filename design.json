@@ -15,6 +15,7 @@
     "rtl/hnf_tile.sv",
     "rtl/hnf_boundary.sv",
     "rtl/hnf_boundary_column.sv",
+    "rtl/hnf_clock_leaf.sv",
     "rtl/hnf_clock_mux.sv",
     "rtl/hnf_compaction.sv",
     "rtl/hnf_handshake_request.sv",

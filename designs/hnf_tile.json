@@ -44,6 +44,7 @@
     "files": [
       "rtl/hnf_boundary.sv",
       "rtl/hnf_boundary_column.sv",
+      "rtl/hnf_clock_leaf.sv",
       "rtl/hnf_clock_mux.sv",
       "rtl/hnf_compaction.sv",
       "rtl/hnf_handshake_request.sv",

@@ -83,17 +83,17 @@ Port             SDC name    Frequency    Source
 ===============  ==========  ===========  ==============================================================
 
 The clock pins enter on the south edge at the middle channel and feed a clock
-root in the spine center. From there one trunk of ``clk`` and one of
-``ring_clk`` reach every tile clock pin and register cluster, and a clock mux
-beside each of them selects its group's shift clock in shift (Tufa-HNF
-specification, section 4.3). The insertion delay of each clock is given by
-the Liberty model once it is built.
+root in the spine center. There one mux for each trunk selects ``clk`` or
+``ring_clk``, or ``test_clk`` in shift. From the root one trunk of each reaches
+every tile clock pin and register cluster, and a leaf gate beside each of them
+passes its group's phase in shift (Tufa-HNF specification, sections 4.2 and
+4.3). The insertion delay of each clock is given by the Liberty model once it
+is built.
 
 ``clk``, ``ring_clk`` and ``test_clk`` must all be stopped low whenever
-``scan_en`` or ``test_mode`` changes. The clock muxes that select between the
-functional clocks and the shift clocks are AO22 gates, and a select change
-while any of those clocks is high gives a short pulse on every flop of the
-group. ``test_mode`` is static during a test.
+``scan_en`` or ``test_mode`` changes. The root muxes are AO22 gates, and a
+select change while any of those clocks is high gives a short pulse on the
+whole trunk. ``test_mode`` is static during a test.
 
 4. Resets
 =========
@@ -148,8 +148,9 @@ for each group, rising 833 ps apart. Group g holds tiles 2g and 2g+1, with
 chains. The package cannot take every
 flop shifting on one edge, which is why the groups are staggered.
 
-``scan_phase`` gives the phase count, registered on ``test_clk``, so that a
-scan controller on ``test_clk`` knows which group shifts next. The pulse of
+``scan_phase`` gives the phase count, registered on ``test_clk`` after the
+block's clock tree, so that a scan controller on ``test_clk`` knows which
+group shifts next. The pulse of
 group g comes at the rising edge of ``test_clk`` at which the controller
 samples ``scan_phase`` equal to g. The controller launches the ``scan_in`` bits
 of group g at the next rising edge, at which it samples ``scan_phase`` equal to
@@ -162,10 +163,9 @@ are timed to each group's shift clock. The input budget of 1.333 ns after the
 edge of shift clock g includes the 833 ps to the launch edge, which leaves the
 controller 500 ps for its clock-to-output and wiring.
 
-The phase counter is cleared only by edges of ``test_clk`` while ``scan_en`` is
-low. Before the first shift the controller therefore runs ``test_clk`` for at
-least two cycles with ``scan_en`` low, then stops it low, raises ``scan_en``
-and restarts it.
+The phase counter is cleared asynchronously while ``scan_en`` is low, so the
+controller needs no edge of ``test_clk`` before the first shift. It stops the
+clocks low, raises ``scan_en`` and starts ``test_clk``.
 
 The scan ports of each group, and the port of every chain, are given in
 Tufa-HNF interface, section 7.2. The scan chain description lists the flops

@@ -489,9 +489,10 @@ capture  1              0            ``clk`` and ``ring_clk``
 =======  =============  ===========  ============================
 
 In shift, a two-bit counter on ``test_clk`` counts 0, 1, 2, 3 and repeats. It
-is held at 0 while ``scan_en`` is low. Shift clock g is one pulse of
-``test_clk`` in every four, given while the count is g, so it rises g x 833 ps
-after shift clock 0. ``scan_phase`` shows the count, registered on ``test_clk``.
+is cleared as soon as ``scan_en`` is low, and held at 0 while it stays low.
+Shift clock g is one pulse of ``test_clk`` in every four, given while the count
+is g, so it rises g x 833 ps after shift clock 0. ``scan_phase`` shows the
+count, registered on ``test_clk`` after the block's clock tree.
 Group g holds tiles 2g and 2g+1 and a share of the top's flops. Its scan inputs
 are captured, and its scan outputs change, at the rising edge of shift clock g.
 Shift clock g rises at the edge of ``test_clk`` at which a flop on ``test_clk``
@@ -502,9 +503,10 @@ g.
 
 ``clk``, ``ring_clk`` and ``test_clk`` must be stopped low while ``test_mode``
 or ``scan_en`` changes, because the clock selects are gates without glitch
-protection. The phase counter clears only on edges of ``test_clk``, so
-``test_clk`` must run for at least two cycles with ``scan_en`` low before the
-first shift.
+protection. No edge of ``test_clk`` is needed with ``scan_en`` low before the
+first shift, because the counter clears without a clock. ``scan_phase`` is
+defined in the three modes above. With ``scan_en`` high and ``test_mode`` low
+the counter runs on ``clk``.
 
 The scan ports of each group are listed below. Tile t's chain c is on port
 8t + c. The top's own chains follow from port 64, group by group, and each

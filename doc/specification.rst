@@ -81,13 +81,15 @@ Top registers             ``hnf_top_registers``   top    Commit and snapshot, fr
                                                          apply and snapshot strobes to the tiles
 Ring reset                ``hnf_ring_reset``      both   Delayed shadow reset and stretched node reset
 Telemetry pipe            ``hnf_telemetry_pipe``  top    Two register stages on the 512-bit telemetry bus
-Test clock control        ``hnf_test_clocks``     top    Phase counter, the four phase gates and ``scan_phase``
-Group clock muxes         ``tufa_hnf``            top    ``g_group[g].g_CLUSTER.u_core_mux`` and ``u_ring_mux``
+Test clock control        ``hnf_test_clocks``     top    Root muxes of both trunks, phase counter, phase enables
+                                                         and ``scan_phase``
+Leaf clock gates          ``hnf_clock_leaf``      top    ``g_group[g].g_CLUSTER.u_core_gate`` and ``u_ring_gate``
                                                          at the tile clock pins and register clusters
 Reset synchronizers       ``hnf_reset_sync``      top    One for each clock domain, followed by a pipelined tree
 Wrappers                  ``hnf_clock_gate``,     both   The only places where a kit cell is instantiated
                           ``hnf_sync``,
-                          ``hnf_clock_mux``
+                          ``hnf_clock_mux``,
+                          ``hnf_clock_leaf``
 ========================  ======================  =====  ==========================================================
 
 3. Data path
@@ -195,30 +197,60 @@ SDC name             Source                          Period       Setup    Hold 
 ``core_clk``         port ``clk``                    888.9 ps     26.7 ps  8 ps    func, capture
 ``ring_clk``         port ``ring_clk``               4.000 ns     120 ps   8 ps    func, capture
 ``test_clk``         port ``test_clk``               833.3 ps     25 ps    8 ps    shift
-``shift_clk0`` to    phase generator in the top      3.333 ns     100 ps   8 ps    shift
+``shift_clk0`` to    leaf gates of groups 0 to 3     3.333 ns     100 ps   8 ps    shift
 ``shift_clk3``
 ``shift_clk``        tile ports ``clk``,             3.333 ns     100 ps   8 ps    shift (tile)
                      ``ring_clk``
 ===================  ==============================  ===========  =======  ======  ===============
 
-4.2 Shift phases
-----------------
+4.2 Clock root and shift phases
+-------------------------------
 
-The phase generator is a two-bit counter on ``test_clk`` and four clock gates.
-Phase g is ``test_clk`` passed by an ``hnf_clock_gate`` whose enable is a count
-of g, so it is one pulse of the test clock in every four. It rises g x 833 ps
-after phase 0 and is high for 417 ps, which is ``-edges`` 2g+1, 2g+2 and 2g+9
-of ``test_clk``. The counter is held at 0 while ``scan_en`` is low, so shift
-always starts at phase 0. All four phases are low whenever ``test_clk`` is
-stopped low. The two counter flops are the only flops outside the scan chains,
-because they make the shift clocks.
+The clock root in ``hnf_test_clocks`` holds one clock mux for each trunk and
+the phase counter. Both muxes select ``test_clk`` when ``test_mode`` and
+``scan_en`` are both high, which is the shift select. They are listed below.
 
-The count leaves the block on ``scan_phase``, registered on ``test_clk``, so
-that a scan controller on ``test_clk`` launches each group's scan inputs on a
-known edge. The launch rule is given in Tufa-HNF interface, section 7.2.
+===================================  ============  ============  ===========
+Instance                             Select low    Select high   Output
+===================================  ============  ============  ===========
+``u_test_clocks.u_core_root_mux``    ``clk``       ``test_clk``  Core trunk
+``u_test_clocks.u_ring_root_mux``    ``ring_clk``  ``test_clk``  Ring trunk
+===================================  ============  ============  ===========
 
-4.3 Modes and clock muxes
--------------------------
+The phase counter is two bits clocked by the core trunk, so in shift it counts
+the edges of ``test_clk`` as 0, 1, 2, 3 and repeats. The counter is held at 0
+while ``scan_en`` is low, so shift always starts at phase 0. Its clear is
+asynchronous, because outside shift the trunk carries ``clk``, which may be
+stopped. After synthesis the two flops are ``DFFASRHQNx1`` cells with
+``scan_en`` on their ``RESETN`` pins. They are the only flops outside the scan
+chains, because they make the shift phases.
+
+Each group g has a phase enable, which is 1 outside shift and, in shift, 1
+while the count is g.
+
+.. code-block:: text
+
+   phase_enable[g] = !(test_mode & scan_en) | (count == g)
+
+The leaf gates of section 4.3 pass the trunk while their group's enable is 1.
+Shift clock g is therefore one pulse of ``test_clk`` in every four. It rises
+g x 833 ps after phase 0 and is high for 417 ps, which is ``-edges`` 2g+1, 2g+2
+and 2g+9 of ``test_clk``. Every leaf output is low whenever ``test_clk`` is
+stopped low.
+
+A new count must reach each leaf latch after the rising edge that made it has
+closed the latch, or the pulse of that edge goes to the wrong group. The
+counter is therefore clocked from the trunk at the depth of the leaf gates,
+not at the root. In shift the path from the counter to every leaf latch is
+timed on ``test_clk``, with setup to the next rising edge at the latch and hold
+to the same edge.
+
+The count leaves the block on ``scan_phase``, so that a scan controller on
+``test_clk`` launches each group's scan inputs on a known edge. The launch rule
+is given in Tufa-HNF interface, section 7.2.
+
+4.3 Modes and leaf clock gates
+------------------------------
 
 The three modes are set by case analysis on ``test_mode`` and ``scan_en`` as
 shown below. Capture is at speed on the functional clocks.
@@ -231,29 +263,33 @@ shift    1              1            ``shift_clk``\ g   ``shift_clk``\ g
 capture  1              0            ``core_clk``       ``ring_clk``
 =======  =============  ===========  =================  =================
 
-``clk`` and ``ring_clk`` each reach every tile clock pin and every register of
-the top through one trunk from the clock root in the spine center. The shift
-phase of each group is selected at the leaves of that trunk, by a clock mux in
-front of each tile clock pin and each register cluster of the top, which
-selects ``shift_clk``\ g when ``test_mode`` and ``scan_en`` are both high. Each
-mux stands beside the pin or cluster that it clocks. A path between two groups
-(a tile lane into the next column's write-back slice, the wraps, the
-compaction stages) therefore shares the trunk of its clock path, and on-chip
-variation applies only below the point where the path's two clocks part. With
-one mux for each group at the root, the trees of the four groups shared no
-clock path, and with the 914 ps insertion to the top's core registers of run
-top-closure the derates of 1.05 and 0.95 cost about 90 ps of setup and of hold
-on every such path.
+The core and ring trunks each reach every tile clock pin and every register
+cluster of the top from the clock root in the spine center. Each pin and
+cluster is clocked through a leaf gate, ``hnf_clock_leaf``, which stands beside
+it and takes its group's phase enable. The gate is a latch that is open while
+its clock is low (``DLLx1_ASAP7_75t_R``) followed by a two-input AND
+(``AND2x2_ASAP7_75t_R``) of the clock and the latched enable. The latch holds
+the enable while the clock is high, so the AND passes whole pulses only. Every
+enable is 1 outside shift, and every leaf then passes its functional clock.
 
-The muxes are listed below. Each is named ``g_group[g].g_CLUSTER.u_core_mux``
-for a core clock or ``g_group[g].g_CLUSTER.u_ring_mux`` for a ring clock, in
-the top's own scope, so that a script finds the group and the cluster in the
-name. Block ``g_tile[t]`` holds the muxes of tile t's clock pins, and every
-other block those of a register cluster. The top has 16 tile pin muxes and 35
-register cluster muxes, 51 in all.
+A path between two groups (a tile lane into the next column's write-back
+slice, the wraps, the compaction stages) therefore shares the trunk of its
+clock path in every mode, and on-chip variation applies only below the point
+where the path's two clocks part. With one mux for each group at the root, the
+trees of the four groups shared no clock path, and with the 914 ps insertion to
+the top's core registers of run top-closure the derates of 1.05 and 0.95 cost
+about 90 ps of setup and of hold on every such path.
+
+The leaf gates are listed below. Each is named
+``g_group[g].g_CLUSTER.u_core_gate`` on the core trunk or
+``g_group[g].g_CLUSTER.u_ring_gate`` on the ring trunk, in the top's own scope,
+so that a script finds the group and the cluster in the name. Block
+``g_tile[t]`` holds the gates of tile t's clock pins, and every other block
+those of a register cluster. The top has 16 tile pin gates and 35 register
+cluster gates, 51 in all.
 
 ==================  ======  ==========  ======================================================
-Block               Groups  Muxes       Clocks
+Block               Groups  Gates       Clocks
 ==================  ======  ==========  ======================================================
 ``g_tile[t]``       all     core, ring  ``clk`` and ``ring_clk`` pins of tile t, for t = 2g
                                         and 2g+1
@@ -274,15 +310,46 @@ Block               Groups  Muxes       Clocks
 ``g_ring_input``    0       ring        Ring input register and its reset delay
 ==================  ======  ==========  ======================================================
 
-The muxes are AO22 gates, and clock gates are not used at the leaves in their
-place. Case analysis holds the select at 0 in func, and OpenSTA passes no
-rising edge through an ICG whose enable or SE is held at 1, so leaf clock
-gates would leave every register of the top untimed in the per-mode timing.
+In shift the shift clock of group g is generated on each leaf gate's output
+of group g, with the edges of section 4.2. The constraints name these clocks
+by group as ``shift_clk0`` to ``shift_clk3``. OpenSTA traces a generated
+clock's source latency through sequential arcs as well, and took the path
+through the phase counter and the leaf latch into each AND gate's enable,
+600 to 1,000 ps later than the trunk. The shift constraints therefore disable
+the arcs to Q of every leaf latch. This holds because each latch drives only
+its own AND gate and shares that gate's clock net, so its output changes only
+while the gate's clock is low, which ``scripts/leaf_gates.tcl`` checks on the
+database. The paths from the counter to the latches' D pins stay timed.
+
+The clock tree stage builds each trunk with the leaf latches and the phase
+counter held off it, and then joins each latch to the net at its own AND
+gate's input and the counter to that of the nearest core gate. With them on
+the trunk, the tree builder balanced 147 register sinks against the 145
+gates in a tree of their own. The stage copies each register cluster's gate,
+latch and AND together, into every 60 um bin of each spine half that holds
+the cluster's registers.
+
+The leaf is a discrete latch and AND rather than an ICG. Case analysis holds
+the enable at 1 in func, and OpenSTA passes no rising edge through an ASAP7 ICG
+whose ``ENA`` or ``SE`` is held at 1, so every register behind such a gate
+would go untimed in the per-mode timing. OpenSTA propagates the clock through
+the AND gate.
+
+The leaves were AO22 clock muxes until run top-trunk B. They chose between the
+functional trunk and one of four phase clocks, each made by a clock gate at the
+root and carried to the muxes of its group by a tree of its own. In shift the
+tile flops then clocked 160 to 240 ps after the top registers of their group,
+and 6,257 shift hold buffers followed, 8.95% of the cell area against the
+budget of 8%. Each trunk now carries either its functional clock or
+``test_clk``, so shift uses the tree of func and capture, and each group's
+phase is passed at the leaves.
+
 ASAP7 has no clock mux cell, so ``hnf_clock_mux`` is an AO22 with an inverter
-on its select. The select must change only while ``clk``, ``ring_clk`` and
-``test_clk`` are stopped low, to avoid a short pulse on every flop of the
-group. The four phase gates stay at the clock root, so each shift clock
-reaches the muxes of its group through a tree of its own.
+on its select. The select of the root muxes, and with it every phase enable,
+must change only while ``clk``, ``ring_clk`` and ``test_clk`` are stopped low,
+to avoid a short pulse on the whole trunk. The leaf latches are open while the
+trunks are low, so the new enables reach the AND gates before the first rising
+edge.
 
 In shift the scan flops take SI, but the ASAP7 scan flop Liberty keeps an
 unconditioned setup and hold check on D. Functional paths between groups would
@@ -423,8 +490,8 @@ few times and needs little hold delay. Each chain's order is written to
 
 The shift simulation runs every chain through the final netlists with the four
 phases staggered, starts and stops shift, captures on ``clk`` and unloads. The
-four-state reset simulation shows no unknown control output, including the
-four phases, after reset.
+four-state reset simulation shows no unknown control output, including
+``scan_phase``, after reset.
 
 9. Floorplan
 ============
@@ -479,7 +546,7 @@ the fence, moves about 22 um east with it.
 The telemetry registers are fenced in the middle third of the spine, and the
 telemetry bus crosses the tile rows on M7. The clock root and the shift phase
 generator sit in the spine center, fed from the south edge through the middle
-channel of the south row. Each group clock mux stands beside the tile clock
+channel of the south row. Each leaf clock gate stands beside the tile clock
 pin or register cluster that it clocks (section 4.3). The channels hold no
 cells other than repeaters and the feed of clocks, resets and test signals.
 

@@ -1,24 +1,51 @@
 // ----------------------------------------------------------------------
 // hnf_test_clocks.sv
-// Shift phase generator at the clock root
+// Clock root muxes and shift phase enables
 // ----------------------------------------------------------------------
 
 module hnf_test_clocks (
+  input  logic       clk,
+  input  logic       ring_clk,
   input  logic       test_clk,
   input  logic       test_mode,
   input  logic       scan_en,
-  output logic [3:0] shift_clk,
-  output logic       shift_select,
+  output logic       core_trunk_clk,
+  output logic       ring_trunk_clk,
+  output logic [3:0] phase_enable,
   output logic [1:0] scan_phase
 );
 
+  logic       shift_select;
   logic [1:0] phase_count;
+
+  // ------------------------------------------------------------------
+  // Root muxes
+  // ------------------------------------------------------------------
+  assign shift_select = test_mode & scan_en;
+
+  hnf_clock_mux u_core_root_mux (
+    .clk_a   (clk),
+    .clk_b   (test_clk),
+    .select  (shift_select),
+    .clk_out (core_trunk_clk)
+  );
+
+  hnf_clock_mux u_ring_root_mux (
+    .clk_a   (ring_clk),
+    .clk_b   (test_clk),
+    .select  (shift_select),
+    .clk_out (ring_trunk_clk)
+  );
 
   // ------------------------------------------------------------------
   // Phase counter
   // ------------------------------------------------------------------
-  // These two flops stay out of the scan chains, because they make the shift clocks
-  always_ff @(posedge test_clk) begin
+  // Keep these two flops out of the scan chains, because they make the
+  // shift phases. Clock them at the depth of the leaf gates, so that a new
+  // count reaches each leaf latch only after the latch has closed. Clear
+  // them asynchronously, because outside shift the trunk carries clk, which
+  // may be stopped.
+  always_ff @(posedge core_trunk_clk or negedge scan_en) begin
     if (!scan_en)
       phase_count <= 2'd0;
     else
@@ -28,21 +55,10 @@ module hnf_test_clocks (
   assign scan_phase = phase_count;
 
   // ------------------------------------------------------------------
-  // Shift phases
+  // Phase enables
   // ------------------------------------------------------------------
-  // The group clock muxes stand at the leaves of the functional trees
-  assign shift_select = test_mode & scan_en;
-
   for (genvar g = 0; g < 4; g++) begin : g_phase
-
-    // Tie the gate's SE low, since scan_en there would open all four phases at once
-    hnf_clock_gate u_phase_gate (
-      .clk       (test_clk),
-      .enable    (phase_count == 2'(g)),
-      .scan_en   (1'b0),
-      .gated_clk (shift_clk[g])
-    );
-
+    assign phase_enable[g] = !shift_select | (phase_count == 2'(g));
   end
 
 endmodule

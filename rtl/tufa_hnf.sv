@@ -45,8 +45,9 @@ module tufa_hnf
   localparam int TILES_PER_GROUP = TILES / GROUPS;
 
   // Clocks
-  logic [GROUPS-1:0]                 shift_clk;
-  logic                              shift_select;
+  logic                              core_trunk_clk;
+  logic                              ring_trunk_clk;
+  logic [GROUPS-1:0]                 phase_enable;
   logic [TILES-1:0]                  tile_clk;
   logic [TILES-1:0]                  tile_ring_clk;
   logic [GROUPS-1:0]                 boundary_clk;
@@ -111,136 +112,125 @@ module tufa_hnf
   // Clocks
   // ------------------------------------------------------------------
   hnf_test_clocks u_test_clocks (
-    .test_clk     (test_clk),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .shift_clk    (shift_clk),
-    .shift_select (shift_select),
-    .scan_phase   (scan_phase)
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .core_trunk_clk (core_trunk_clk),
+    .ring_trunk_clk (ring_trunk_clk),
+    .phase_enable   (phase_enable),
+    .scan_phase     (scan_phase)
   );
 
   // ------------------------------------------------------------------
-  // Group clock muxes
+  // Leaf clock gates
   // ------------------------------------------------------------------
-  // clk and ring_clk reach every mux through one shared trunk, and each
-  // mux stands beside the tile pin or register cluster that it clocks, so
-  // that a path between groups shares the trunk of its clock path.
-  // AO22 muxes are used here rather than clock gates. Func mode holds the
-  // select at 0, and OpenSTA passes no rising edge through an ICG whose
-  // enable or SE is held at 1, so the flops behind it would go untimed.
+  // Each trunk carries its functional clock, or test_clk in shift, to every
+  // leaf gate, and each gate stands beside the tile pin or register cluster
+  // that it clocks. A path between groups then shares the trunk of its
+  // clock path in every mode, and in shift the leaf passes one test_clk
+  // pulse in four, at its group's phase.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
 
     // Tile clock pins
     for (genvar tile = TILES_PER_GROUP * group; tile < TILES_PER_GROUP * (group + 1); tile++) begin : g_tile
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (tile_clk[tile])
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (tile_clk[tile])
       );
 
-      hnf_clock_mux u_ring_mux (
-        .clk_a   (ring_clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (tile_ring_clk[tile])
+      hnf_clock_leaf u_ring_gate (
+        .clk       (ring_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (tile_ring_clk[tile])
       );
     end
 
     // Register clusters, each in a block that only names its scope
     if (1) begin : g_boundary
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (boundary_clk[group])
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (boundary_clk[group])
       );
     end
 
     if (1) begin : g_column
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (column_clk[group])
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (column_clk[group])
       );
     end
 
     if (1) begin : g_writeback
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (writeback_clk[group])
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (writeback_clk[group])
       );
     end
 
     if (1) begin : g_transport
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (transport_clk[group])
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (transport_clk[group])
       );
     end
 
     if (1) begin : g_east_end
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (east_end_clk[group])
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (east_end_clk[group])
       );
     end
 
     if (1) begin : g_telemetry
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (telemetry_clk[group])
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (telemetry_clk[group])
       );
     end
 
     if (1) begin : g_reset
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (reset_clk[group])
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (reset_clk[group])
       );
 
-      hnf_clock_mux u_ring_mux (
-        .clk_a   (ring_clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (reset_ring_clk[group])
+      hnf_clock_leaf u_ring_gate (
+        .clk       (ring_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (reset_ring_clk[group])
       );
     end
 
     // Shared control runs in group 0
     if (group == 0) begin : g_registers
-      hnf_clock_mux u_core_mux (
-        .clk_a   (clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (registers_clk)
+      hnf_clock_leaf u_core_gate (
+        .clk       (core_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (registers_clk)
       );
 
-      hnf_clock_mux u_ring_mux (
-        .clk_a   (ring_clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (registers_ring_clk)
+      hnf_clock_leaf u_ring_gate (
+        .clk       (ring_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (registers_ring_clk)
       );
     end
 
     if (group == 0) begin : g_ring_input
-      hnf_clock_mux u_ring_mux (
-        .clk_a   (ring_clk),
-        .clk_b   (shift_clk[group]),
-        .select  (shift_select),
-        .clk_out (ring_input_clk)
+      hnf_clock_leaf u_ring_gate (
+        .clk       (ring_trunk_clk),
+        .enable    (phase_enable[group]),
+        .gated_clk (ring_input_clk)
       );
     end
 
