@@ -47,8 +47,8 @@ OWN_TOP_OUT   ?= build/signoff/tufa_hnf
 OWN_ENV        = HNF_TILE_ODB=$(OWN_TILE_ODB) HNF_TOP_ODB=$(OWN_TOP_ODB) \
                  HNF_TILE_OUT=$(OWN_TILE_OUT) HNF_TOP_OUT=$(OWN_TOP_OUT)
 OWN_OPENROAD   = $(OWN_ENV) openroad -no_init -no_splash -exit -threads 3
-OWN_CHECKS     = own-slvt own-hold-buffers own-scan-groups own-scan-ports own-flat-timing own-clock-skew \
-                 own-ir-shift own-shift-sim own-reset-xcheck own-floorplan
+OWN_CHECKS     = own-slvt own-hold-buffers own-scan-groups own-scan-ports own-leaf-gates own-flat-timing \
+                 own-clock-skew own-ir-shift own-shift-sim own-reset-xcheck own-floorplan
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -71,6 +71,9 @@ own-scan-groups:
 
 own-scan-ports:
 	$(OWN_OPENROAD) scripts/scan_port_paths.tcl
+
+own-leaf-gates:
+	$(OWN_OPENROAD) scripts/leaf_gates.tcl
 
 own-flat-timing:
 	$(OWN_OPENROAD) scripts/flat_timing.tcl

@@ -13,59 +13,67 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # ----------------------------------------------------------------------
-# Clock muxes
+# Leaf clock gates
 # ----------------------------------------------------------------------
 
-# Each tile's two clock muxes stand in the spine beside the tile's clock
-# pins, which lie on its west edge next to the spine, so that the tile
-# hangs on the shared trunk by a few microns of wire.
+# Each tile's two leaf gates stand in the spine beside the tile's clock
+# pins, which lie on its edge next to the spine, so that the tile hangs
+# on the shared trunk by a few microns of wire. Each gate's latch stands
+# beside its AND gate.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 if {$level eq "tufa_hnf"} {
+    # Bracketed names are kept escaped in the database, so the patterns
+    # take an optional backslash before each bracket.
+    set tile_gates 0
     foreach inst [$block getInsts] {
-        if {![regexp {g_tile\[([0-9])\]\.u_(core|ring)_mux\.} [$inst getName] -> tile kind]} continue
+        if {![regexp {g_tile\\?\[([0-9])\\?\]\.u_(core|ring)_gate\.u_(and|latch)$} [$inst getName] -> tile kind cell]} continue
         set pin  [expr {$kind eq "core" ? "clk" : "ring_clk"}]
         set tile_inst [$block findInst u_tile$tile]
         set tile_box  [$tile_inst getBBox]
         set pin_box   [[$tile_inst findITerm $pin] getBBox]
-        set x [expr {[$pin_box xMin] + round(($kind eq "core" ? 0.5 : 2.5) * $dbu)}]
+        set x [expr {[$pin_box xMin] + round(($kind eq "core" ? 0.5 : 2.7) * $dbu)}]
         if {[$tile_inst getOrient] eq "MX"} {
             set y [expr {[$tile_box yMin] - round(0.54 * $dbu)}]
         } else {
             set y [expr {[$tile_box yMax] + round(0.27 * $dbu)}]
         }
-        if {[regexp {u_select_invert} [$inst getName]]} {
-            set x [expr {$x + round(1.0 * $dbu)}]
+        if {$cell eq "latch"} {
+            set x [expr {$x + round(0.8 * $dbu)}]
         }
         $inst setPlacementStatus PLACED
         $inst setLocation $x $y
+        incr tile_gates
     }
+    if {$tile_gates != 32} { error "cts: $tile_gates tile gate cells found, 32 expected" }
 
     # A cluster's registers spread over up to 270 um of the spine, so each
-    # cluster mux is copied into every 60 um bin of each spine half that
-    # holds its registers, and each copy stands at the centroid of the
-    # registers that it clocks. The trunk then reaches every bin, and no
-    # tree below a mux spans more than one bin.
+    # cluster gate, latch and AND, is copied into every 60 um bin of each
+    # spine half that holds its registers, and each copy stands at the
+    # centroid of the registers that it clocks. The trunk then reaches
+    # every bin, and no tree below a gate spans more than one bin.
     set south_box    [[$block findInst u_tile1] getBBox]
     set north_box    [[$block findInst u_tile0] getBBox]
     set spine_middle [expr {([$south_box yMax] + [$north_box yMin]) / 2}]
     set bin_width    [expr {round($mux_bin_width * $dbu)}]
     set copies       0
-    foreach inst [$block getInsts] {
-        if {![regexp {\.u_(core|ring)_mux\.u_mux$} [$inst getName]]} continue
-        if {[regexp {g_tile\[} [$inst getName]]} continue
-        set output [$inst findITerm Y]
+    foreach gate [$block getInsts] {
+        if {![regexp {^(.*\.u_(core|ring)_gate)\.u_and$} [$gate getName] -> scope]} continue
+        if {[regexp {g_tile\\?\[} [$gate getName]]} continue
+        set latch  [$block findInst $scope.u_latch]
+        if {$latch eq "NULL"} { error "leaf gate $scope has no latch" }
+        set output [$gate findITerm Y]
         set net    [$output getNet]
         set bins   [dict create]
         foreach iterm [$net getITerms] {
-            if {[$iterm getInst] eq $inst} continue
+            if {[$iterm getInst] eq $gate} continue
             lassign [[$iterm getInst] getLocation] x y
             set bin [list [expr {$x / $bin_width}] [expr {$y < $spine_middle ? 0 : 1}]]
             dict lappend bins $bin $iterm
         }
-        if {[dict size $bins] == 0} { error "clock mux [$inst getName] clocks no register" }
+        if {[dict size $bins] == 0} { error "leaf gate $scope clocks no register" }
 
-        # The largest bin keeps the mux itself
+        # The largest bin keeps the gate itself
         set order [lsort -integer -decreasing -index 1 [lmap {bin sinks} $bins {list $bin [llength $sinks]}]]
         set index 0
         foreach entry $order {
@@ -80,47 +88,98 @@ if {$level eq "tufa_hnf"} {
             set x [expr {$sum_x / [llength $sinks]}]
             set y [expr {$sum_y / [llength $sinks]}]
             if {$index == 0} {
-                set mux $inst
+                set and_cell   $gate
+                set latch_cell $latch
             } else {
-                set mux [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
-                foreach pin {A1 A2 B1 B2} {
-                    [$mux findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                set latch_cell [odb::dbInst_create $block [$latch getMaster] "[$latch getName]_copy$index"]
+                foreach pin {D CLK} {
+                    [$latch_cell findITerm $pin] connect [[$latch findITerm $pin] getNet]
                 }
+                set enable_net [odb::dbNet_create $block "[[[$latch findITerm Q] getNet] getName]_copy$index"]
+                [$latch_cell findITerm Q] connect $enable_net
+
+                set and_cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+                [$and_cell findITerm A] connect [[$gate findITerm A] getNet]
+                [$and_cell findITerm B] connect $enable_net
                 set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
                 $copy_net setSigType [$net getSigType]
-                [$mux findITerm Y] connect $copy_net
+                [$and_cell findITerm Y] connect $copy_net
                 foreach iterm $sinks {
                     $iterm disconnect
                     $iterm connect $copy_net
                 }
                 incr copies
             }
-            $mux setPlacementStatus PLACED
-            $mux setLocation $x $y
+            $and_cell setPlacementStatus PLACED
+            $and_cell setLocation $x $y
+            $latch_cell setPlacementStatus PLACED
+            $latch_cell setLocation [expr {$x + round(0.8 * $dbu)}] $y
             incr index
         }
     }
-    puts "cts: $copies cluster mux copies"
+    puts "cts: $copies cluster gate copies"
 
-    # The muxes drive their trees with the stronger AO22, as a clock buffer
-    # would. They are resized before legalising, since they are held after.
+    # The AND gates drive their trees with a stronger cell, as a clock
+    # buffer would, and the root muxes drive the trunks. They are resized
+    # before legalising, since they are held after.
     foreach inst [$block getInsts] {
-        if {[regexp {u_(core|ring)_mux\.u_mux(_copy[0-9]+)?$} [$inst getName]]} {
+        if {[regexp {u_(core|ring)_gate\.u_and(_copy[0-9]+)?$} [$inst getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster AND2x4_ASAP7_75t_R]
+        }
+        if {[regexp {^u_test_clocks\.u_(core|ring)_root_mux\.u_mux$} [$inst getName]]} {
             $inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_R]
         }
     }
     legalize
+
+    # The leaf latches and the phase counter leave the trunks while the
+    # trees are built, and each then joins the net at the input of an AND
+    # gate. With them on the trunk the tree builder balanced 147 register
+    # sinks against the 145 gates in a tree of their own, and put 300 ps of
+    # delay chains above the gates. Each latch joins its own gate, and the
+    # counter the core gate nearest to it, so that both clock at leaf depth.
+    set held_clock_pins {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^(.*\.u_(core|ring)_gate)\.u_latch(_copy[0-9]+)?$} $name -> scope kind copy]} {
+            set gate [$block findInst $scope.u_and$copy]
+            if {$gate eq "NULL"} { error "latch $name has no AND gate" }
+            set pin [$inst findITerm CLK]
+            $pin disconnect
+            lappend held_clock_pins $pin $gate
+        }
+    }
+    set core_trunk [[[$block findInst u_test_clocks.u_core_root_mux.u_mux] findITerm Y] getNet]
+    foreach iterm [$core_trunk getITerms] {
+        set inst [$iterm getInst]
+        if {![string match DFF* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set nearest ""
+        set distance 0
+        foreach gate [$block getInsts] {
+            if {![regexp {u_core_gate\.u_and(_copy[0-9]+)?$} [$gate getName]]} continue
+            lassign [$gate getLocation] gate_x gate_y
+            set gap [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+            if {$nearest eq "" || $gap < $distance} {
+                set nearest  $gate
+                set distance $gap
+            }
+        }
+        $iterm disconnect
+        lappend held_clock_pins $iterm $nearest
+    }
+    puts "cts: [expr {[llength $held_clock_pins] / 2}] latch and counter clock pins held off the trunks"
 }
 
-# The shift phase gates and the clock muxes are held where they stand.
-# The tree builder clones a gate whose loads are far apart, and crashed
-# doing so on a mux that both the core and the test clock reach.
+# The root muxes and the leaf gates are held where they stand. The tree
+# builder clones a gate whose loads are far apart, and crashed doing so
+# on a mux that both the core and the test clock reach.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^u_test_clocks\.} [$inst getName]] && [regexp {^(AO22|ICG)} $master]} {
+    if {[regexp {^u_test_clocks\.u_(core|ring)_root_mux\.} [$inst getName]] && [regexp {^AO22} $master]} {
         $inst setPlacementStatus FIRM
     }
-    if {[regexp {u_(core|ring)_mux\.u_mux(_copy[0-9]+)?$} [$inst getName]] && [regexp {^AO22} $master]} {
+    if {[regexp {u_(core|ring)_gate\.u_(and|latch)(_copy[0-9]+)?$} [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
@@ -136,6 +195,13 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Held clock pins join their gates' inputs
+if {$level eq "tufa_hnf"} {
+    foreach {pin gate} $held_clock_pins {
+        $pin connect [[$gate findITerm A] getNet]
+    }
+}
 legalize
 estimate_parasitics -placement
 
@@ -168,8 +234,12 @@ save_stage cts_setup
 # hold is repaired in the sign-off modes instead. Each mode has a session
 # of its own, because OpenSTA crashes when a clock that an input delay's
 # reference pin belongs to is replaced.
-foreach {mode from to} {func cts_setup cts_func shift cts_func cts} {
-    exec env HNF_LEVEL=$level HNF_MODE=$mode HNF_FROM=$from HNF_TO=$to \
+set hold_sessions {func cts_setup cts_func {slow fast} shift cts_func cts {slow fast}}
+if {$level eq "tufa_hnf"} {
+    set hold_sessions {func cts_setup cts_func {slow fast} shift cts_func cts_shift_fast fast shift cts_shift_fast cts slow}
+}
+foreach {mode from to corners} $hold_sessions {
+    exec env HNF_LEVEL=$level HNF_MODE=$mode HNF_FROM=$from HNF_TO=$to HNF_CORNERS=$corners \
         openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-        -log $build/logs/hold_$mode.log flow/hold.tcl > /dev/null
+        -log $build/logs/hold_${mode}_[join $corners _].log flow/hold.tcl > /dev/null
 }

@@ -6,7 +6,13 @@
 source flow/common.tcl
 source flow/$level/settings.tcl
 source flow/fences.tcl
-load_stage $::env(HNF_FROM)
+# A generated clock's latency mixes the corners when several are loaded,
+# and took the slow trunk for the fast corner's capture edge in the top's
+# shift mode. Those sessions load one corner each.
+set corners [expr {[info exists ::env(HNF_CORNERS)] ? $::env(HNF_CORNERS) : {slow fast}}]
+read_timing $corners
+read_db $build/$::env(HNF_FROM).odb
+set_parasitics_estimate
 set ::clock_tree_built 1
 read_constraints $::env(HNF_MODE)
 

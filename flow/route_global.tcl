@@ -69,7 +69,10 @@ repair_antennas -ratio_margin 20 -iterations 5
 check_placement -verbose
 save_stage route_global
 
-foreach mode {func capture shift} {
-    exec env HNF_LEVEL=$level HNF_MODE=$mode openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-        -log $build/logs/route_global_$mode.log flow/route_global_report.tcl > /dev/null
+# Shift is reported a corner at a time, since its generated clocks take
+# one corner's latency only with one corner loaded
+foreach {mode corners} {func {slow fast} capture {slow fast} shift slow shift fast} {
+    exec env HNF_LEVEL=$level HNF_MODE=$mode HNF_CORNERS=$corners \
+        openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+        -log $build/logs/route_global_${mode}_[join $corners _].log flow/route_global_report.tcl > /dev/null
 }

@@ -5,7 +5,10 @@
 
 source flow/common.tcl
 source flow/$level/settings.tcl
-load_stage route_global
+set corners [expr {[info exists ::env(HNF_CORNERS)] ? $::env(HNF_CORNERS) : {slow fast}}]
+read_timing $corners
+read_db $build/route_global.odb
+set_parasitics_estimate
 set ::clock_tree_built 1
 set mode $::env(HNF_MODE)
 read_constraints $mode
@@ -21,7 +24,7 @@ if {$mode eq "shift"} {
 # ----------------------------------------------------------------------
 
 # The resizer writes one file a corner when several are defined
-foreach corner {slow fast} {
+foreach corner $corners {
     set files [glob -nocomplain $build/route_global*$corner*.spef]
     if {[llength $files] != 1} {
         error "route_global_report: expected one SPEF for corner $corner, found [llength $files]"
@@ -33,20 +36,26 @@ foreach corner {slow fast} {
 # Reports
 # ----------------------------------------------------------------------
 
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-set report [open $build/reports/route_global_$mode.txt w]
-puts $report [format "setup_wns_ps_slow  %.1f" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
-puts $report [format "setup_tns_ps_slow  %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
-puts $report [format "hold_wns_ps_fast   %.1f" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
-puts $report [format "hold_tns_ps_fast   %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
-puts $report [format "setup_violators    %d" [sta::endpoint_violation_count max]]
-puts $report [format "hold_violators     %d" [sta::endpoint_violation_count min]]
+# A session of one corner writes its own summary, setup at slow and hold
+# at fast
+set suffix [expr {[llength $corners] == 1 ? "_$corners" : ""}]
+set report [open $build/reports/route_global_$mode$suffix.txt w]
+if {"slow" in $corners} {
+    set slow [sta::find_scene slow]
+    puts $report [format "setup_wns_ps_slow  %.1f" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+    puts $report [format "setup_tns_ps_slow  %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+    puts $report [format "setup_violators    %d" [sta::endpoint_violation_count max]]
+    report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $build/reports/route_global_${mode}_setup.txt
+}
+if {"fast" in $corners} {
+    set fast [sta::find_scene fast]
+    puts $report [format "hold_wns_ps_fast   %.1f" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+    puts $report [format "hold_tns_ps_fast   %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+    puts $report [format "hold_violators     %d" [sta::endpoint_violation_count min]]
+    report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+        -digits 1 > $build/reports/route_global_${mode}_hold.txt
+}
 puts $report [format "slew_violators     %d" [sta::max_slew_violation_count]]
 puts $report [format "cap_violators      %d" [sta::max_capacitance_violation_count]]
 close $report
-
-report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $build/reports/route_global_${mode}_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
-    -digits 1 > $build/reports/route_global_${mode}_hold.txt

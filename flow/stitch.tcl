@@ -17,8 +17,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 
 # Each flop's clock is traced back through buffers and clock gates to its
-# source, a clock port of the tile or one of the top's clock muxes. A top
-# flop belongs to the group of its mux. The tile is one group.
+# source, a clock port of the tile or one of the top's leaf clock gates.
+# A top flop belongs to the group of its gate. The tile is one group.
 proc clock_source {net} {
     global source_of_net
     if {[info exists source_of_net($net)]} { return $source_of_net($net) }
@@ -29,7 +29,7 @@ proc clock_source {net} {
     foreach iterm [$net getITerms] {
         if {$source ne "" || ![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
-        if {[regexp {u_(core|ring)_mux} [$driver getName]]} {
+        if {[regexp {u_(core|ring)_gate} [$driver getName]]} {
             set source [$driver getName]
             break
         }

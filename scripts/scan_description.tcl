@@ -49,51 +49,51 @@ proc is_scan_flop {inst} {
 # ----------------------------------------------------------------------
 
 # A clock is traced back through buffers and clock gates to its group
-# clock mux, named g_group[g].g_CLUSTER.u_core_mux or u_ring_mux, where
+# leaf gate, named g_group[g].g_CLUSTER.u_core_gate or u_ring_gate, where
 # g_tile[t] is the cluster of tile t's clock pins. The whole name is
-# matched, because clock tree buffers carry the mux's name in their own.
+# matched, because clock tree buffers carry the gate's name in their own.
 # Tile flops are one group in the tile.
-proc clock_mux {net} {
-    global mux_of_net
+proc leaf_gate {net} {
+    global gate_of_net
     if {$net eq "NULL"} { return "" }
-    if {[info exists mux_of_net($net)]} { return $mux_of_net($net) }
-    set mux ""
+    if {[info exists gate_of_net($net)]} { return $gate_of_net($net) }
+    set gate ""
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
         set name   [string map {\\ ""} [$driver getName]]
-        if {[regexp {^g_group\[[0-9]\]\.g_[a-z_]+(\[[0-9]+\])?\.u_(core|ring)_mux\.u_mux$} $name]} {
-            set mux $name
+        if {[regexp {^g_group\[[0-9]\]\.g_[a-z_]+(\[[0-9]+\])?\.u_(core|ring)_gate\.u_and(_copy[0-9]+)?$} $name]} {
+            set gate $name
             break
         }
         foreach input {A CLK} {
             set pin [$driver findITerm $input]
             if {$pin ne "NULL"} {
-                set mux [clock_mux [$pin getNet]]
+                set gate [leaf_gate [$pin getNet]]
                 break
             }
         }
     }
-    set mux_of_net($net) $mux
-    return $mux
+    set gate_of_net($net) $gate
+    return $gate
 }
 
 proc clock_group {net} {
     set group ""
-    regexp {^g_group\[([0-9])\]} [clock_mux $net] -> group
+    regexp {^g_group\[([0-9])\]} [leaf_gate $net] -> group
     return $group
 }
 
-# Tile t shifts in group t/2, on its own pin muxes of that group
+# Tile t shifts in group t/2, on its own pin gates of that group
 proc tile_group {inst} {
     if {![regexp {^u_tile([0-9]+)$} [$inst getName] -> tile]} {
         error "block [$inst getName] is not a tile"
     }
     set group [expr {$tile / 2}]
     foreach {pin domain} {clk core ring_clk ring} {
-        set mux [clock_mux [[$inst findITerm $pin] getNet]]
-        if {$mux ne "g_group\[$group\].g_tile\[$tile\].u_${domain}_mux.u_mux"} {
-            error "[$inst getName] is in group $group but its $pin comes from '$mux'"
+        set gate [leaf_gate [[$inst findITerm $pin] getNet]]
+        if {$gate ne "g_group\[$group\].g_tile\[$tile\].u_${domain}_gate.u_and"} {
+            error "[$inst getName] is in group $group but its $pin comes from '$gate'"
         }
     }
     return $group

@@ -87,18 +87,18 @@ proc chain_source {iterm} {
     return {none ""}
 }
 
-# True where a clock pin is fed from the test clock port through repeaters
-proc on_test_clock {iterm} {
+# True where a clock pin is fed from a root clock mux through repeaters,
+# ahead of every leaf gate
+proc on_trunk_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "test_clk"} { return 1 }
-        }
         set driver ""
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} { set driver [$other getInst] }
         }
-        if {$driver eq "" || ![is_repeater $driver]} { return 0 }
+        if {$driver eq ""} { return 0 }
+        if {[regexp {^u_test_clocks\.u_(core|ring)_root_mux\.u_mux$} [$driver getName]]} { return 1 }
+        if {![is_repeater $driver]} { return 0 }
         set net [[$driver findITerm A] getNet]
     }
     return 0
@@ -201,10 +201,10 @@ proc check_level {level} {
         set master [[$inst getMaster] getName]
         if {![regexp {^(SDF|DFF)} $master]} continue
         set name [$inst getName]
-        # The phase counter makes the shift clocks from the test clock and
-        # is the only logic on it, so it is found by its clock, whatever
+        # The phase counter enables the leaf gates and is the only logic on
+        # the trunk ahead of them, so it is found by its clock, whatever
         # name synthesis gave its flops.
-        if {$level eq "tufa_hnf" && [on_test_clock [$inst findITerm CLK]]} {
+        if {$level eq "tufa_hnf" && [on_trunk_root [$inst findITerm CLK]]} {
             lappend counter $name
             if {[dict exists $member $name]} { lappend repeated "$name (phase counter)" }
             continue
@@ -223,7 +223,7 @@ proc check_level {level} {
         if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} { lappend missing $name }
     }
     if {$level eq "tufa_hnf"} {
-        result $level "phase counter flops" "[llength $counter] on test_clk, out of the chains: [join $counter {, }]" "2" \
+        result $level "phase counter flops" "[llength $counter] on the trunk root, out of the chains: [join $counter {, }]" "2" \
             [expr {[llength $counter] == 2}]
     }
     result $level "flops that are not SDFH" "[llength $plain][expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]" \

@@ -193,10 +193,26 @@ def cell_model(cell):
     lines += [f"  input {pin};" for pin in inputs]
     lines += [f"  output {pin};" for pin in outputs]
 
-    if cell["ff"]:
+    if cell["ff"] and (cell["ff"]["clear"] or cell["ff"]["preset"]):
         ff = cell["ff"]
-        if ff["clear"] or ff["preset"]:
-            raise PrepareError(f"{name}: flops with clear or preset are not modeled")
+        state, state_n = ff["states"]
+        events = [clock_event(ff["clocked_on"])]
+        branches = []
+        # Clear wins where both are active, as clear_preset_var1 L of the
+        # only such cell in the library gives
+        for kind, value in (("clear", "1'b0"), ("preset", "1'b1")):
+            if ff[kind]:
+                events.append(clock_event(ff[kind]))
+                branches.append(f"if ({verilog_expression(ff[kind])}) {state} <= {value};")
+        lines += [f"  reg {state};",
+                  f"  wire {state_n} = ~{state};",
+                  "`ifndef VERILATOR",
+                  f"  initial {state} = $random;",
+                  "`endif",
+                  f"  always @({' or '.join(events)})",
+                  "    " + " else ".join(branches + [f"{state} <= {verilog_expression(ff['next_state'])};"])]
+    elif cell["ff"]:
+        ff = cell["ff"]
         state, state_n = ff["states"]
         lines += [f"  reg {state};",
                   f"  wire {state_n} = ~{state};",

@@ -20,20 +20,48 @@ if {$timing_mode ne "shift"} {
 # Test clock and shift phases
 # ----------------------------------------------------------------------
 
-# Phase g is one pulse of the test clock in every four, passed by the clock
-# gate whose enable decodes a count of g. Each phase clock is generated on
-# the output of its gate, found by the gate index in its instance name.
-if {$timing_mode in {shift flow}} {
+# In shift the root muxes pass the test clock into both trunks, and phase
+# g is the test clock passed by the leaf gates of group g while the count
+# is g, one pulse in every four. Each phase clock is generated on the
+# outputs of its group's leaf gates, found by the group index in their
+# names, with copies that the clock tree stage makes included. The source
+# is the test clock port, so that each leaf's latency is traced through
+# the trunk, and the leaf latch that holds the enable stays on test_clk.
+if {$timing_mode eq "shift"} {
     create_clock -name test_clk -period 833.3 [get_ports test_clk]
     set_clock_uncertainty -setup 25.0 [get_clocks test_clk]
 
-    foreach gate [get_cells -filter "ref_name =~ ICG*" *u_phase_gate*] {
-        regexp {\[([0-3])\]} [get_full_name $gate] -> phase
+    set phase_outputs [dict create 0 {} 1 {} 2 {} 3 {}]
+    foreach gate [get_cells -filter "ref_name =~ AND2*" *u_*_gate.u_and*] {
+        if {![regexp {^g_group\\?\[([0-3])\\?\]} [get_full_name $gate] -> phase]} {
+            error "leaf gate [get_full_name $gate] names no group"
+        }
+        dict lappend phase_outputs $phase [get_pins -of_objects $gate -filter "direction == output"]
+    }
+    dict for {phase outputs} $phase_outputs {
         set edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 2}] [expr {2 * $phase + 9}]]
+
+        # Phase clock on the outputs of the group's leaf gates
         create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -master_clock test_clk \
-            -edges $edges [get_pins -of_objects $gate -filter "direction == output"]
+            -edges $edges $outputs
         set_clock_uncertainty -setup 100.0 [get_clocks shift_clk$phase]
     }
+
+    # OpenSTA traces a generated clock's source latency through sequential
+    # arcs too, and took the path through the phase counter and each leaf
+    # latch into the AND gate's enable, 600 to 1,000 ps later than the
+    # trunk. The latch arcs to Q are disabled, so that the phase clocks
+    # follow the trunk alone. Each latch drives only its own AND gate and
+    # shares its clock net, so its output changes only while the gate's
+    # clock is low (scripts/leaf_gates.tcl). The counter to latch paths
+    # stay timed at the latches' D pins.
+    set leaf_latches [get_cells -filter "ref_name =~ DLL*" *u_*_gate.u_latch*]
+
+    # Leaf latch clock to output, for the phase clocks' latency
+    set_disable_timing -from CLK -to Q $leaf_latches
+
+    # Leaf latch data to output, for the phase clocks' latency
+    set_disable_timing -from D -to Q $leaf_latches
 }
 
 set_clock_uncertainty -hold 8.0 [all_clocks]
@@ -51,8 +79,9 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------
 
-# Test mode with scan enable selects the shift phases at the clock muxes
-# and SI at every scan flop. Outside shift the test clock is stopped low.
+# Test mode with scan enable selects the test clock at the root muxes,
+# the phase enables at the leaf gates and SI at every scan flop. Outside
+# shift the test clock is stopped low.
 switch $timing_mode {
     func {
         set_case_analysis 0 [get_ports test_mode]
@@ -70,14 +99,11 @@ switch $timing_mode {
     }
 }
 
-# The flow times every clock at once, with test mode free. Functional and
-# test clocks then meet only behind the clock muxes, whose select changes
-# while the clocks are stopped, so no gating check is inferred there.
+# The flow times the functional clocks with test mode free. The select of
+# each root mux then meets the functional clock at the mux, but it changes
+# only while every clock is stopped, so no gating check is inferred there.
 if {$timing_mode eq "flow"} {
-    set_clock_groups -physically_exclusive \
-        -group [get_clocks {core_clk ring_clk}] \
-        -group [get_clocks {test_clk shift_clk*}]
-    set_disable_inferred_clock_gating [get_cells -filter "ref_name =~ AO22*" {*u_core_mux* *u_ring_mux*}]
+    set_disable_inferred_clock_gating [get_cells -filter "ref_name =~ AO22*" *u_*_root_mux.u_mux]
 }
 
 # ----------------------------------------------------------------------
@@ -119,7 +145,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # simulation loads and unloads every chain with the phases staggered. The
 # paths are named by clock alone, because a list of every D pin in a
 # -through made OpenSTA sort 15,000 pins for each path tag it printed.
-if {$timing_mode in {shift flow}} {
+if {$timing_mode eq "shift"} {
     foreach launch {0 1 2 3} {
         foreach capture {0 1 2 3} {
             if {$launch == $capture} continue

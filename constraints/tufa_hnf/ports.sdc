@@ -94,8 +94,8 @@ if {$timing_mode eq "shift"} {
 # ----------------------------------------------------------------------
 
 # The flow leaves test mode and scan enable free so that repair sees both
-# the D and the SI paths of every scan flop and both clocks at each mux.
-# The sign-off modes hold them by case analysis.
+# the D and the SI paths of every scan flop. The sign-off modes hold them
+# by case analysis.
 if {$timing_mode eq "flow"} {
     set_input_delay {*}$core_edge -max [expr {0.4 * 889.0}] [get_ports {test_mode scan_en}]
     set_input_delay {*}$core_edge -min 0.0                  [get_ports {test_mode scan_en}]

@@ -22,7 +22,7 @@ proc scan_group {port} {
 # A scan controller on the test clock launches each group's bits after
 # that group's pulse and samples its outputs before the next one, which
 # leaves 40% of the shift period outside the block.
-if {$timing_mode in {shift flow}} {
+if {$timing_mode eq "shift"} {
     set shift_outside [expr {0.4 * 4 * [get_property [get_clocks test_clk] period]}]
     foreach group {0 1 2 3} {
         set group_edge [at_mean_arrival shift_clk$group]
@@ -51,9 +51,10 @@ if {$timing_mode in {shift flow}} {
 # ----------------------------------------------------------------------
 
 # Outside shift the chain ends carry functional flop outputs on the core
-# clock, held to the same 40% of its period. The phase count stands still
-# there, and is held like them.
-if {$timing_mode in {func capture}} {
+# clock, held to the same 40% of its period. The phase count is cleared
+# there, and is held like them. The flow times no test clock, so it takes
+# these budgets too.
+if {$timing_mode in {func capture flow}} {
     set core_outside [expr {0.4 * [get_property [get_clocks core_clk] period]}]
     set_input_delay  {*}$core_edge -max $core_outside [get_ports scan_in*]
     set_input_delay  {*}$core_edge -min 0.0           [get_ports scan_in*]
@@ -66,8 +67,10 @@ if {$timing_mode in {func capture}} {
 # alone (Tufa-HNF interface, section 7.2). Capture changes scan_out, which is
 # sampled at the first shift pulse after scan enable rises with the clocks
 # stopped. Setup to and from these ports is therefore not timed on the core
-# clock in func and capture. Their hold checks stay.
-if {$timing_mode in {func capture}} {
-    set_false_path -setup -from [get_ports scan_in*]
+# clock in func and capture. Their hold checks stay. A scan input whose
+# chain starts on a ring flop keeps the bound of the core to ring crossing
+# instead, since a false path would remove that bound.
+if {$timing_mode in {func capture flow}} {
+    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
     set_false_path -setup -to   [get_ports scan_out*]
 }

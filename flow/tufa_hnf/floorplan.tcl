@@ -112,16 +112,16 @@ set telemetry [lsort -unique [leaf_instances [concat \
     [get_fanout -from [get_ports telem_in*] -flat -only_cells] \
     [get_fanin  -to   [get_ports telem_out*] -flat -only_cells]]]]
 
-# Each fenced cluster's clock muxes join its fence, so that they stand
-# beside the registers that they clock
-proc clock_mux_cells {cluster} {
+# Each fenced cluster's leaf clock gates join its fence, so that they
+# stand beside the registers that they clock
+proc clock_gate_cells {cluster} {
     set cells {}
     foreach instance [[ord::get_db_block] getInsts] {
-        if {[string match "*.g_$cluster.u_*_mux.*" [$instance getName]]} { lappend cells $instance }
+        if {[string match "*.g_$cluster.u_*_gate.*" [$instance getName]]} { lappend cells $instance }
     }
     return $cells
 }
-set telemetry [lsort -unique [concat $telemetry [clock_mux_cells telemetry]]]
+set telemetry [lsort -unique [concat $telemetry [clock_gate_cells telemetry]]]
 
 # Their band crosses the middle third of the spine at its center
 set band [on_grid [expr {[cell_area $telemetry] / $fence_density / ($die_width / 3)}] $row_height]
@@ -171,7 +171,7 @@ foreach bterm [$block getBTerms] {
     if {[string match tx_* [$bterm getName]]} { lappend output_nets [$bterm getNet] }
 }
 set east_end [backward_cone $output_nets {u_merge.tx_* u_merge.u_compaction.*}]
-set east_end [lsort -unique [concat $east_end [clock_mux_cells east_end]]]
+set east_end [lsort -unique [concat $east_end [clock_gate_cells east_end]]]
 
 # They fill the east end of the spine, from the die edge inward. The fence
 # is sized for what it holds after the clock tree and hold repair, which
