@@ -46,15 +46,25 @@ if {$timing_mode eq "shift"} {
             -edges $edges $outputs
         set_clock_uncertainty -setup 100.0 [get_clocks shift_clk$phase]
     }
+}
 
-    # OpenSTA traces a generated clock's source latency through sequential
-    # arcs too, and took the path through the phase counter and each leaf
-    # latch into the AND gate's enable, 600 to 1,000 ps later than the
-    # trunk. The latch arcs to Q are disabled, so that the phase clocks
-    # follow the trunk alone. Each latch drives only its own AND gate and
-    # shares its clock net, so its output changes only while the gate's
-    # clock is low (scripts/leaf_gates.tcl). The counter to latch paths
-    # stay timed at the latches' D pins.
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# ----------------------------------------------------------------------
+# Leaf clock gates
+# ----------------------------------------------------------------------
+
+# OpenSTA traces a generated clock's source latency through sequential
+# arcs too, and took the path through the phase counter and each leaf
+# latch into the AND gate's enable, 600 to 1,000 ps later than the trunk.
+# The latch arcs to Q are disabled in every sign-off mode, so that the
+# phase clocks follow the trunk alone. In func and capture the enable is
+# held at 1 and the latch output never changes, and those arcs only
+# carried data arrivals into the clock network. Each latch drives only
+# its own AND gate and shares its clock net, so its output changes only
+# while the gate's clock is low (scripts/leaf_gates.tcl). The counter to
+# latch paths stay timed at the latches' D pins.
+if {$timing_mode ne "flow"} {
     set leaf_latches [get_cells -filter "ref_name =~ DLL*" *u_*_gate.u_latch*]
 
     # Leaf latch clock to output, for the phase clocks' latency
@@ -63,8 +73,6 @@ if {$timing_mode eq "shift"} {
     # Leaf latch data to output, for the phase clocks' latency
     set_disable_timing -from D -to Q $leaf_latches
 }
-
-set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # ----------------------------------------------------------------------
 # On-chip variation
