@@ -388,3 +388,68 @@ The findings of case C3 are listed below.
      - Cases C2 and C3.
      - this section
      - fixed
+
+4. Review after the second closure pass
+=======================================
+
+The review of the top's second closure pass found cases D1 and D2, listed
+below. Case D1 is the plan review's finding that the top's first full pass
+was never made, and D2 its finding that late port registers and shift trees
+of their own put hold buffers on setup paths. Their fixes are part of the
+flow and of the specification, sections 4.2 and 4.3. Work on them found
+case D3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - D1
+     - The gate before detailed routing (no overflow, setup nearly met at
+       global route) was applied to the top's first pass, so after three
+       global routes the top had no detailed route, GDS or sign-off run, and
+       no class that only a routed layout shows had been seen.
+     - serious
+     - The first full pass of a level is routed however dirty. The gate holds
+       for the closure routes after it. The top's stage
+       ``flow/route_detail.tcl`` routes the saved global routes.
+     - the top's detailed route and its recorded sign-off run (record
+       top-first-route)
+     - partly: see record top-first-route
+   * - D2
+     - Port registers clocked after the mean arrival, and shift clocks on
+       trees of their own, put hold buffers on setup paths. The worst func
+       path of run top-trunk B passed two hold buffers from ``telem_in``, and
+       shift took 6,257 hold buffers, 8.95% of the area against 8%.
+     - serious
+     - One trunk for each functional clock carries ``test_clk`` in shift, and
+       each group's phase is passed at the leaves by a latch and an AND gate
+       (specification, sections 4.2 and 4.3). The trunk built by the clock
+       tree script and the port registers at the mean are still to come.
+     - global route in func, capture and shift with the clock figures, the
+       port registers' offsets from the mean and the hold buffer area (record
+       top-one-trunk)
+     - partly: hold buffer area 5.80% at the clock tree stage, no overflow
+       at global route; port registers not moved, trunk still built by the
+       tree builder
+   * - D3
+     - The flow's checks of the top's clock tree were wrong in three places.
+       The tile pin pattern of the clock tree stage matched no name, since the
+       database keeps the brackets escaped, so run top-trunk B's tile muxes
+       stood at their tiles' origin corners. OpenSTA traced the phase clocks'
+       latency through the phase counter and the leaf latches. And the hold
+       repair loaded both corners at once, so the generated shift clocks took
+       the slow trunk's latency at the fast corner.
+     - serious
+     - Patterns with an optional backslash and a count of the tile gate
+       cells, the latch arcs to Q disabled in shift with
+       ``scripts/leaf_gates.tcl`` as the proof, and shift hold repaired and
+       reported one corner a session.
+     - clock tree stage of run top-one-trunk T3
+     - fixed; run top-trunk B's 6,257 shift hold buffers were repaired against
+       the mixed latency

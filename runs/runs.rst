@@ -31,6 +31,9 @@ top-closure         06073fe   tufa_hnf   groute    -680.9    n/a     -99.4      
 top-trunk S         06073fe   tufa_hnf   groute    n/a       n/a     n/a        n/a   stopped     n/a
 top-trunk A         c228f53   tufa_hnf   groute    -306.7    -59243  -61.0      n/a   262         n/a
 top-trunk B         01ec114   tufa_hnf   groute    -176.3    -31769  -15.9      n/a   253         n/a
+top-one-trunk T1    5d74fd9   tufa_hnf   cts       n/a       n/a     n/a        n/a   n/a         n/a
+top-one-trunk T2    5d74fd9   tufa_hnf   cts       n/a       n/a     n/a        n/a   n/a         n/a
+top-one-trunk T3    d2ad629   tufa_hnf   groute    -196.4    -22895  -28.9      n/a   0           n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -43,4 +46,7 @@ the same way. Run A used the flow of commit 491ac5f with the tile pin mux
 placement of commit 01ec114 and no mux copies, and run B the flow of commit
 01ec114. Run S, on the RTL of run top-closure, was stopped
 in global routing (record top-trunk, section 2). Run top-timing-split
-analysed the top closure databases and made no new stage.
+analysed the top closure databases and made no new stage. The top one trunk
+rows are measured as the top trunk rows. Runs T1 and T2 were stopped in
+their clock tree stage's shift hold repair, and run T3 used the flow of
+commit d2ad629 on the RTL of commit 5d74fd9 (record top-one-trunk).
