@@ -420,7 +420,8 @@ case D3.
        ``flow/route_detail.tcl`` routes the saved global routes.
      - the top's detailed route and its recorded sign-off run (record
        top-first-route)
-     - partly: see record top-first-route
+     - open: the first route fell to 35 violations in six rounds and was
+       stopped, and its database was not saved (record top-first-route)
    * - D2
      - Port registers clocked after the mean arrival, and shift clocks on
        trees of their own, put hold buffers on setup paths. The worst func

@@ -34,6 +34,7 @@ top-trunk B         01ec114   tufa_hnf   groute    -176.3    -31769  -15.9      
 top-one-trunk T1    5d74fd9   tufa_hnf   cts       n/a       n/a     n/a        n/a   n/a         n/a
 top-one-trunk T2    5d74fd9   tufa_hnf   cts       n/a       n/a     n/a        n/a   n/a         n/a
 top-one-trunk T3    d2ad629   tufa_hnf   groute    -196.4    -22895  -28.9      n/a   0           n/a
+top-first-route     b394e53   tufa_hnf   route     n/a       n/a     n/a        35    253         n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -49,4 +50,7 @@ in global routing (record top-trunk, section 2). Run top-timing-split
 analysed the top closure databases and made no new stage. The top one trunk
 rows are measured as the top trunk rows. Runs T1 and T2 were stopped in
 their clock tree stage's shift hold repair, and run T3 used the flow of
-commit d2ad629 on the RTL of commit 5d74fd9 (record top-one-trunk).
+commit d2ad629 on the RTL of commit 5d74fd9 (record top-one-trunk). The
+top first route row gives the router's own count after its sixth round, on
+run top-trunk B's global routes. It was stopped there and kept no database
+(record top-first-route).
