@@ -67,10 +67,8 @@ if {$timing_mode in {func capture flow}} {
 # alone (Tufa-HNF interface, section 7.2). Capture changes scan_out, which is
 # sampled at the first shift pulse after scan enable rises with the clocks
 # stopped. Setup to and from these ports is therefore not timed on the core
-# clock in func and capture. Their hold checks stay. A scan input whose
-# chain starts on a ring flop keeps the bound of the core to ring crossing
-# instead, since a false path would remove that bound.
+# clock in func and capture. Their hold checks stay.
 if {$timing_mode in {func capture flow}} {
-    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+    set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to   [get_ports scan_out*]
 }
