@@ -202,6 +202,48 @@ if {$level eq "tufa_hnf"} {
         $pin connect [[$gate findITerm A] getNet]
     }
 }
+
+# ----------------------------------------------------------------------
+# Ring trunk delay
+# ----------------------------------------------------------------------
+
+# Both trunks carry the test clock in shift, and the ring trunk, with few
+# sinks, reached its gates about 300 ps before the core trunk reached its
+# own (run top-one-trunk T3), so that ring and core flops of one group
+# clocked apart. Its latency does not matter in func, where ring paths are
+# crossings, so buffers at the ring root bring its gates to the core
+# gates' mean arrival at SS.
+proc mean_gate_arrival {kind clock} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ AND2*" *u_${kind}_gate.u_and*] -filter "name == A"] {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $found $clock slow]} continue
+        set total [expr {$total + [dict get $found $clock slow]}]
+        incr count
+    }
+    if {$count == 0} { error "cts: no $kind gate reached by $clock" }
+    return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+
+if {$level eq "tufa_hnf"} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set ring_root  [[[$block findInst u_test_clocks.u_ring_root_mux.u_mux] findITerm Y] getNet]
+    set root_place [[$block findInst u_test_clocks.u_ring_root_mux.u_mux] getLocation]
+    set delays 0
+    while {1} {
+        set gap [expr {[mean_gate_arrival core core_clk] - [mean_gate_arrival ring ring_clk]}]
+        if {$gap < 15.0 || $delays >= 40} break
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$ring_root getName]] \
+            -location [lmap value $root_place {expr {$value / double($dbu)}}] \
+            -buffer_name ring_trunk_delay_$delays
+        incr delays
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %d ring trunk delay buffers, gate arrival gap %.1f ps" $delays $gap]
+}
 legalize
 estimate_parasitics -placement
 

@@ -194,7 +194,36 @@ few sinks, and its latency does not matter in func, where ring paths are
 crossings. Delaying the ring trunk to the core trunk's latency would close
 the gap and the ring latches' setup misses.
 
-6. What failed or went unchecked
+6. Ring trunk delay
+===================
+
+From run T4 the clock tree stage brings the ring gates to the core gates'
+mean arrival at SS by buffers at the ring root, added one at a time until
+the gap is under 15 ps. Run T4 placed the top again, because the scan input
+exception of commit d2ad629 had changed the flow's constraints, and that
+exception also made the flow's repair chase scan input paths to ring flops
+at -708.8 ps. Its figures therefore mix the two changes. The exception was
+restored in commit 72a9c9e. Run T4's clock tree stage is compared with run
+T3's below.
+
+=================================  ==============  ==============
+Figure                             T3              T4
+=================================  ==============  ==============
+Ring trunk delay buffers           none            10
+Ring to core gate arrival, SS      about -300 ps   +4.7 ps
+Func hold buffers                  3,454           2,485
+Shift hold buffers, fast and slow  1,767 and 15    1,544 and 2
+Hold buffer area, clock tree       5.80%           4.59%
+=================================  ==============  ==============
+
+Run T4's global route took 20.8 min and left 352 overflowed edges, at most
+4 horizontal and 6 vertical on one edge, where run T3's left none. Its
+placement differs from run T3's through the exception, and the two causes
+were not separated. Its timing reports were not read. The ring trunk delay
+stays in the clock tree stage, to be judged again on a placement with the
+restored exception.
+
+7. What failed or went unchecked
 ================================
 
 - Runs T1 and T2 were stopped in shift hold repair, and run T3's stage
@@ -202,8 +231,9 @@ the gap and the ring latches' setup misses.
 - The root mux drives its trunk over a long wire with 190 ps of slew, and
   the tree builder still puts its balancing chains below its branches
   (finding F1). Neither was changed in this pass.
-- The ring gates' latches miss setup in shift by up to 94.3 ps, because the
-  phase counter is on the core trunk.
+- The ring gates' latches missed setup in shift by up to 94.3 ps in run T3,
+  because the ring trunk reached them about 300 ps early. Run T4's ring
+  trunk delay was not judged at global route apart from the exception.
 - The input-port registers were not moved to the mean arrival, and the
   port register offsets from the mean were not measured.
 - Run T3's stages read constraints whose latch arcs were disabled in shift
