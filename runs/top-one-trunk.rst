@@ -226,6 +226,22 @@ restored exception.
 7. What failed or went unchecked
 ================================
 
+- Two mutants of the one-trunk RTL survive the bench (27 of 30 and 19 of 20
+  caught, above both bars). Mutant 12 opens the group 0 transport gate's
+  latch while its clock is high, and mutant 23 holds the ring root mux's
+  inverted select at 1. A bench check on the 51 leaf gate outputs caught
+  mutant 12, but sign-off's design check refuses a bench that reaches
+  inside the design, and the mutants' netlist has no such scopes, so it was
+  not kept. A check at the ports with ``ring_clk`` running in shift passed
+  on the mutant 23 copy too, since that mutant loses ring pulses rather
+  than adding them, so it was not kept either. A test that runs one shift
+  stretch twice, with ``ring_clk`` stopped and running, and compares
+  ``ring_out`` at every test clock edge was not written. Mutants 13 and 97
+  survive as before.
+- The four-state reset check passed on a copy whose leaf latch output was
+  always X, since Icarus takes a change from 0 to X as a rising edge, so it
+  does not show that the leaf latches are known after reset.
+
 - Runs T1 and T2 were stopped in shift hold repair, and run T3's stage
   failed there (RSZ-0060) before the repair was split by corner.
 - The root mux drives its trunk over a long wire with 190 ps of slew, and
