@@ -19,6 +19,11 @@ set reports $build/reports
 # one to two minutes on the top.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+if {[info exists groute_layer_adjustments]} {
+    foreach {layer adjustment} $groute_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 
 set_top_routing_layers
 set_global_routing_layer_adjustment $max_routing_layer 0.0

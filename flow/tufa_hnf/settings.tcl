@@ -39,5 +39,11 @@ set m7_strap_pitch     10.8
 set m7_strap_offset    2.0
 set m7_strap_margin    0.6
 
-set groute_adjustment  0.3
+# Global route derating by layer. Pin access in the spine crowds M2 and M3,
+# and with all five layers derated by 0.3 the layer assignment overflowed
+# M4 and M6 in the strips between the die edge and the tile rows, where
+# the telemetry jogs and the ring nets between columns run (run E1's clock
+# tree database, global route alone: 463 overflowed edges, 112 with these).
+set groute_adjustment        0.3
+set groute_layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M6 0.15}
 set groute_iterations  5
