@@ -110,7 +110,7 @@ tufa_hnf-scan: tufa_hnf-pdn
 	$(call stage,tufa_hnf,scan,$(BUILD)/tufa_hnf/scan.odb,$(BUILD)/tufa_hnf/pdn.odb,$(HNF_ROOT)/flow/scan.tcl,$(ABSTRACT))
 
 tufa_hnf-place: tufa_hnf-scan
-	$(call stage,tufa_hnf,place,$(BUILD)/tufa_hnf/placed.odb,$(BUILD)/tufa_hnf/scan.odb $(TOP_SDC) $(HNF_ROOT)/flow/fences.tcl,$(HNF_ROOT)/flow/place.tcl,$(ABSTRACT))
+	$(call stage,tufa_hnf,place,$(BUILD)/tufa_hnf/placed.odb,$(BUILD)/tufa_hnf/scan.odb $(TOP_SDC) $(HNF_ROOT)/flow/fences.tcl $(HNF_ROOT)/flow/tufa_hnf/port_buffers.tcl,$(HNF_ROOT)/flow/place.tcl,$(ABSTRACT))
 
 tufa_hnf-report: tufa_hnf-place
 	$(call stage,tufa_hnf,report,$(BUILD)/tufa_hnf/reports/summary.txt,$(BUILD)/tufa_hnf/placed.odb $(TOP_SDC),$(HNF_ROOT)/flow/report.tcl,$(ABSTRACT))

@@ -15,7 +15,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # A cell whose every signal net stays among one fence's cells joins that
 # fence. Repair buffers, tie copies and port buffers otherwise join none,
 # and legalising cannot move a cell out of an exclusive fence that its
-# neighbours pulled it into (DPL-0036).
+# neighbours pulled it into (DPL-0036). A port buffer joins a fence only
+# where the fence reaches its pin.
 proc join_fences {} {
     set block [ord::get_db_block]
     if {[llength [$block getRegions]] == 0} return
@@ -24,6 +25,12 @@ proc join_fences {} {
         set added 0
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            set port 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { set port 1 }
+            }
+            if {$port} continue
             set groups {}
             set free   0
             foreach iterm [$inst getITerms] {
@@ -99,7 +106,16 @@ if {[info exists tie_separation]} {
 }
 join_fences
 
+# Port buffers that the level places itself stand still in global placement
+if {[file exists flow/$level/port_buffers.tcl]} {
+    source flow/$level/port_buffers.tcl
+}
 global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] -density $place_density
+if {[info exists held_buffers]} {
+    foreach buffer $held_buffers {
+        $buffer setPlacementStatus PLACED
+    }
+}
 
 # ----------------------------------------------------------------------
 # Repair
