@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 SHELL   := /bin/bash
-THREADS ?= 8
+THREADS ?= 12
 SIGNOFF ?= signoff
 
 .PHONY: test model-test bench bench-tile bench-top reset-xcheck
@@ -48,18 +48,35 @@ OWN_THREADS   ?= 3
 OWN_ENV        = HNF_TILE_ODB=$(OWN_TILE_ODB) HNF_TOP_ODB=$(OWN_TOP_ODB) \
                  HNF_TILE_OUT=$(OWN_TILE_OUT) HNF_TOP_OUT=$(OWN_TOP_OUT)
 OWN_OPENROAD   = $(OWN_ENV) openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
-OWN_CHECKS     = own-slvt own-hold-buffers own-scan-groups own-scan-ports own-leaf-gates own-flat-timing \
-                 own-clock-skew own-ir-grid own-ir-shift own-shift-sim own-reset-xcheck own-floorplan
 
-.PHONY: own-checks $(OWN_CHECKS)
+# Groups by input, so that the sign-off starts each group once its inputs
+# exist: the RTL or the final tile, both final databases, both sign-off
+# runs. Clock skew and shift IR extract the same parasitics file, so they
+# stay in one group and never run together.
+OWN_CHECKS_TILE    = own-reset-xcheck own-shift-sim-hnf_tile own-floorplan-hnf_tile
+OWN_CHECKS_LAYOUT  = own-slvt own-hold-buffers own-scan-groups own-scan-ports own-leaf-gates \
+                     own-shift-sim-tufa_hnf own-floorplan-tufa_hnf
+OWN_CHECKS_SIGNOFF = own-flat-timing own-clock-skew own-ir-grid own-ir-shift
+OWN_CHECKS         = $(OWN_CHECKS_TILE) $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 
-own-checks:
+.PHONY: own-checks own-checks-tile own-checks-layout own-checks-signoff own-shift-sim own-floorplan $(OWN_CHECKS)
+
+own-checks:         group = $(OWN_CHECKS)
+own-checks-tile:    group = $(OWN_CHECKS_TILE)
+own-checks-layout:  group = $(OWN_CHECKS_LAYOUT)
+own-checks-signoff: group = $(OWN_CHECKS_SIGNOFF)
+
+own-checks-tile:    layout-hnf_tile
+own-checks-layout:  layout-hnf_tile layout-tufa_hnf
+own-checks-signoff: signoff-hnf_tile signoff-tufa_hnf
+
+own-checks own-checks-tile own-checks-layout own-checks-signoff:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(group); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi; \
+	echo "$@ passed"
 
 own-slvt:
 	$(OWN_OPENROAD) scripts/slvt_share.tcl
@@ -88,30 +105,75 @@ own-ir-grid:
 own-ir-shift:
 	$(OWN_OPENROAD) scripts/ir_shift.tcl
 
-own-shift-sim:
-	bash scripts/shift_sim.sh hnf_tile
-	bash scripts/shift_sim.sh tufa_hnf
+own-shift-sim: own-shift-sim-hnf_tile own-shift-sim-tufa_hnf
+
+own-shift-sim-hnf_tile own-shift-sim-tufa_hnf: own-shift-sim-%:
+	bash scripts/shift_sim.sh $* --threads $(OWN_THREADS)
 
 own-reset-xcheck:
 	bash scripts/reset_xcheck.sh
 
-own-floorplan:
-	env HNF_CHECK_TUFA_HNF=build/tufa_hnf/6_final.odb HNF_CHECK_HNF_TILE=build/hnf_tile/6_final.odb \
+own-floorplan: own-floorplan-hnf_tile own-floorplan-tufa_hnf
+
+own-floorplan-hnf_tile own-floorplan-tufa_hnf: own-floorplan-%:
+	env HNF_LEVEL=$* HNF_CHECK_TUFA_HNF=build/tufa_hnf/6_final.odb HNF_CHECK_HNF_TILE=build/hnf_tile/6_final.odb \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Both levels from their sources to GDS, the sign-off command on each, then
-# the project's own checks. A verdict short of PASS does not stop the rest.
-.PHONY: signoff
+# Both levels from their sources to GDS, the sign-off command on each, the
+# own checks and the hand-off views, in two lanes side by side. The tile
+# is built alone. Its sign-off and the checks of the tile then run beside
+# the top's stages, the top's sign-off beside the checks of the final
+# databases, and the checks of the sign-off runs beside the views. A step
+# after .WAIT starts once the steps before it have ended, passed or not,
+# and a step whose prerequisite failed does not run.
+#
+# Threads of the steps that run together, 15 at most by default
+#
+#   Steps                                          Threads
+#   tile stages                                    THREADS_hnf_tile, 8
+#   top stages, tile sign-off, checks of the tile  THREADS + SIGNOFF_TILE_JOBS, 12 + 3
+#   top sign-off, checks of the final databases    THREADS + OWN_THREADS, 12 + 3
+#   checks of the sign-off runs, hand-off views    OWN_THREADS + THREADS, 3 + 12
+#
+# A stage's hash covers its thread count, so each level keeps the count
+# its current stages were built with.
+THREADS_hnf_tile  ?= 8
+SIGNOFF_TILE_JOBS ?= 3
+SIGNOFF_FLOW       = THREADS=$(THREADS) THREADS_hnf_tile=$(THREADS_hnf_tile)
+
+.PHONY: signoff signoff-lanes signoff-tile-lane layout-hnf_tile layout-tufa_hnf \
+        signoff-hnf_tile signoff-tufa_hnf signoff-handoff
+
 signoff:
-	$(MAKE) -f flow/flow.mk THREADS=$(THREADS) hnf_tile-gds hnf_tile-views tufa_hnf-gds
-	-$(SIGNOFF) run signoff/hnf_tile.toml -j $(THREADS) --out build/signoff/hnf_tile
-	-$(SIGNOFF) run signoff/tufa_hnf.toml -j $(THREADS) --out build/signoff/tufa_hnf
-	$(MAKE) own-checks
-	$(MAKE) handoff-views
+	$(MAKE) --no-print-directory -k -j 2 signoff-lanes
+
+signoff-lanes: layout-tufa_hnf signoff-tile-lane .WAIT signoff-tufa_hnf own-checks-layout \
+               .WAIT own-checks-signoff signoff-handoff
+
+signoff-tile-lane: signoff-hnf_tile .WAIT own-checks-tile
+
+# Each level's flow runs in one make of its own, one stage at a time
+layout-hnf_tile:
+	$(MAKE) --no-print-directory -j 1 -f flow/flow.mk $(SIGNOFF_FLOW) hnf_tile-gds hnf_tile-views
+
+layout-tufa_hnf: layout-hnf_tile
+	$(MAKE) --no-print-directory -j 1 -f flow/flow.mk $(SIGNOFF_FLOW) tufa_hnf-gds
+
+# A FAIL verdict (exit 1) lets the rest run, as a verdict short of PASS
+# always has. An ERROR or a run that did not end fails the step. The top's
+# levels check reads the tile's run.
+signoff-hnf_tile: layout-hnf_tile
+	$(SIGNOFF) run signoff/hnf_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/hnf_tile || [ $$? -eq 1 ]
+
+signoff-tufa_hnf: layout-tufa_hnf signoff-hnf_tile
+	$(SIGNOFF) run signoff/tufa_hnf.toml -j $(THREADS) --out build/signoff/tufa_hnf || [ $$? -eq 1 ]
+
+signoff-handoff: signoff-hnf_tile signoff-tufa_hnf
+	$(MAKE) --no-print-directory handoff-views
 
 # ----------------------------------------------------------------------
 # Physical flow
