@@ -47,6 +47,7 @@ bench-mutants R9    7529069   both       RTL       n/a       n/a     n/a        
 closure-gate E0     6995019   tufa_hnf   groute    -54.7     -326    n/a        n/a   836         n/a
 closure-gate try 8  feab35f   tufa_hnf   groute    n/a       n/a     n/a        n/a   0           n/a
 closure-gate E1     e8da186   tufa_hnf   groute    0.0       0       n/a        n/a   540         n/a
+rebuild-time        89cd43a   both       timeline  n/a       n/a     n/a        n/a   n/a         n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -91,4 +92,7 @@ global route alone on run E0's clock tree database with the routing
 settings of commit feab35f, without timing (record top-closure-gate). Run
 closure-gate E1 built every change of the pass from synthesis; its setup is
 the clock tree stage's within that stage's 5 ps margin, and its repair on
-global routes did not end within the day.
+global routes did not end within the day. The rebuild time row built nothing.
+It sets the stage times of other runs on the timeline of ``make signoff``
+of commit 89cd43a, whose order was checked by dry runs and by runs with a
+stand-in for every step (record rebuild-time).
