@@ -59,31 +59,57 @@ gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 # Repair on global routes
 # ----------------------------------------------------------------------
 
-# The repair reads global-route parasitics, and the router reroutes only
-# the nets that legalising moved, between the incremental marks, as the
-# platform flow's own global route stage does. Repair with a full global
-# route after each repeater had not ended its first pass on the top after
-# 30 minutes.
-# Each repeater reroutes its nets at once, and with the first route's 15
-# rip-up rounds each such reroute ran the maze router over the overflowed
-# edges again (run E0: no pass of repair_design ended in 12 minutes, the
-# time spent in the maze router under repair's parasitics update). The
-# reroutes during repair get one round.
+# The repair reads global-route parasitics. Each repeater reroutes its
+# nets at once, and with rip-up rounds each such reroute ran the maze
+# router over the overflowed edges again: with 15 rounds no pass of
+# repair_design ended in 12 minutes (run E0), with one round it was still
+# in its first pass after 25 minutes (run E2). The reroutes during repair
+# get none, which took repair_design through run E2's 71,235 nets in four
+# minutes. The router's incremental reroute after legalising then spent
+# over 15 minutes collecting the nets near each overflowed edge, so every
+# net is routed again once the repaired cells are legal.
 set start [clock seconds]
-grt::set_congestion_iterations 1
+grt::set_congestion_iterations 0
+grt::set_allow_congestion 1
 estimate_parasitics -global_routing
 report_design_area
 repair_design
-global_route -start_incremental
-legalize
-global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 5
-global_route -start_incremental
 legalize
-global_route -end_incremental
+tee -file $reports/route_global_repaired.txt [list \
+    global_route -allow_congestion -congestion_iterations 15 -verbose]
 puts "route_global: repair on global routes in [expr {[clock seconds] - $start}] s"
 report_design_area
+
+# ----------------------------------------------------------------------
+# Overflow after repair
+# ----------------------------------------------------------------------
+
+# Gcells over capacity after the second route, by layer from the grid
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set grid  [$block getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows    [llength [$grid getGridY]]
+set report  [open $reports/route_global_overflow.txt w]
+set total   0
+foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    set over 0
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            if {[$grid getUsage $layer $column $row] > [$grid getCapacity $layer $column $row]} {
+                incr over
+            }
+        }
+    }
+    puts $report [format "%-4s %6d" [$layer getName] $over]
+    incr total $over
+}
+puts $report [format "%-4s %6d" total $total]
+close $report
+puts "route_global: $total gcells over capacity after repair"
 
 # ----------------------------------------------------------------------
 # Timing on global routes
