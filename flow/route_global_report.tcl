@@ -9,27 +9,36 @@ set corners [expr {[info exists ::env(HNF_CORNERS)] ? $::env(HNF_CORNERS) : {slo
 read_timing $corners
 read_db $build/route_global.odb
 set_parasitics_estimate
-set ::clock_tree_built 1
 set mode $::env(HNF_MODE)
+
+# ----------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, so the constraints are
+# read on the global-route wires, as sign-off reads them on extracted ones.
+# Read before the wires, they took a reference register that the wires
+# made 44 ps later than the mean (run E3, telem_in setup). The SPEF is read
+# again after them, as in the ECO stage.
+proc read_route_parasitics {} {
+    global build corners
+    foreach corner $corners {
+        set files [glob -nocomplain $build/route_global*$corner*.spef]
+        if {[llength $files] != 1} {
+            error "route_global_report: expected one SPEF for corner $corner, found [llength $files]"
+        }
+        read_spef -corner $corner [lindex $files 0]
+    }
+}
+read_route_parasitics
+set ::clock_tree_built 1
 read_constraints $mode
+read_route_parasitics
 
 # As in hold repair, scan enable is freed in shift so that the clock
 # gates pass the shift clocks.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
-}
-
-# ----------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------
-
-# The resizer writes one file a corner when several are defined
-foreach corner $corners {
-    set files [glob -nocomplain $build/route_global*$corner*.spef]
-    if {[llength $files] != 1} {
-        error "route_global_report: expected one SPEF for corner $corner, found [llength $files]"
-    }
-    read_spef -corner $corner [lindex $files 0]
 }
 
 # ----------------------------------------------------------------------
