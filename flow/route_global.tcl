@@ -8,8 +8,12 @@ source flow/$level/settings.tcl
 source flow/fences.tcl
 load_stage cts
 
+# The flow's constraints leave scan enable and test mode free, as in the
+# placement and clock tree stages. Under func's case analysis the repair
+# skipped the scan enable nets, and 301 scan enable pins were over the slew
+# limit on run E3's global routes.
 set ::clock_tree_built 1
-read_constraints func
+read_constraints flow
 
 set reports $build/reports
 
