@@ -47,6 +47,9 @@ bench-mutants R9    7529069   both       RTL       n/a       n/a     n/a        
 closure-gate E0     6995019   tufa_hnf   groute    -54.7     -326    n/a        n/a   836         n/a
 closure-gate try 8  feab35f   tufa_hnf   groute    n/a       n/a     n/a        n/a   0           n/a
 closure-gate E1     e8da186   tufa_hnf   groute    0.0       0       n/a        n/a   540         n/a
+closure-gate E2     d9f92fa   tufa_hnf   groute    -15.1     n/a     -16.6      n/a   109         n/a
+closure-gate E3     1a970ba   tufa_hnf   groute    -161.2    -2,656  -12.6      n/a   113         58,169
+closure-gate E4     946936e   tufa_hnf   groute    -167.8    -3,529  -11.8      n/a   208         58,177
 rebuild-time        89cd43a   both       timeline  n/a       n/a     n/a        n/a   n/a         n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
@@ -92,7 +95,16 @@ global route alone on run E0's clock tree database with the routing
 settings of commit feab35f, without timing (record top-closure-gate). Run
 closure-gate E1 built every change of the pass from synthesis; its setup is
 the clock tree stage's within that stage's 5 ps margin, and its repair on
-global routes did not end within the day. The rebuild time row built nothing.
+global routes did not end within the day. Run closure-gate E2 ran the global
+route stage on run E1's clock tree database with the layer derating of
+commit d9f92fa; its slacks are those on its global routes before repair,
+which was stopped. Run closure-gate E3 built the top from placement with the
+port buffers held at the spine edge; its slacks are func on global-route
+parasitics after repair, with the reports of commit b6f6a48, and its
+overflow that of its first global route (93 after repair). Run closure-gate
+E4 ran the global route stage again on run E3's clock tree database with M5
+derated by 0.15 and the repair under the flow's constraints, counted as for
+run E3. The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a
 stand-in for every step (record rebuild-time).

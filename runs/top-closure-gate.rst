@@ -4,9 +4,9 @@
    Record of the closure route's gate at global route
    ----------------------------------------------------------------------
 
-=====================================================================
-Run record: the closure route's gate at global route (runs E0, E1)
-=====================================================================
+====================================================================
+Run record: the closure route's gate at global route (runs E0 to E3)
+====================================================================
 
 1. Cause
 ========
@@ -211,7 +211,7 @@ their capacity, at the channel mouths on telemetry nets near the tile edges
 and on ``clk``, so most of the 540 edges come from the layer assignment, not
 the two-dimensional route. The spine now holds every cell, 4,306 lane and
 owner registers more than run E0, and M4 demand rose from 41.1% to 46.5%.
-Where the layer assignment overflows was not traced.
+Section 7 traces where the layer assignment overflows.
 
 Its repair on global routes began ``repair_design`` on 71,235 nets and was
 still in its first pass when the day's work was landed, so the run gives no
@@ -219,18 +219,269 @@ timing after repair, and its reports in func, capture and shift were not
 written. The routes before repair are saved in
 ``build/tufa_hnf/route_global_unrepaired.odb``.
 
-7. What failed or went unchecked
-================================
+7. Where run E1's global route overflows
+========================================
 
-- The gate for the closure route is not met: run E1 overflows 540 edges,
-  and its repair on global routes and its timing in each mode were not
-  read. The closure route did not start.
-- The layer assignment's overflow on M4 and M6 was not located.
-- The scan ports' move onto M7 over the south tiles failed (try 6), and
-  why the router found no way up over the south tiles, where it crossed the
-  north tiles, was not found.
-- Shift timing of the phase counter's paths into the leaf gates' latches,
-  after its delay, was not read.
-- Hold at FF with the balance made at SS, the slew after repair and the
-  detailed-route time at its cause were not judged.
-- Runs E0 and E1 were not signed off.
+The global route keeps its capacity and usage per layer and gcell in the
+database, and the gcells over capacity were counted from run E1's routes
+before repair. Of the 540 edges, 205 gcells on M4 and 230 on M6 lie in the
+strips between the die edge and the tile rows, 5.1 um high in the south
+and 4.8 um in the north, between x = 120 um and 340 um. The nets through
+them are telemetry nets (211), ring nets between tile columns (30) and scan
+nets (29).
+
+The telemetry nets jog sideways in those strips. ``telem_in[0]`` enters at
+x = 160.0 um and its buffer stood at x = 159.6 um, in the next gcell
+column, yet the route ran 14 um west along the north strip on M6, crossed
+the tile on M7 there and came back east in the spine. M7 over the tile had
+room, four free tracks in nine, since the router keeps about five of M7's
+nine tracks a gcell over a block that obstructs M6. The two-dimensional
+route counts M2 in the strip's horizontal capacity and so finds the strip
+cheaper than the fuller spine, and the layer assignment then puts the
+jogs on M4 and M6 beside the M7 pins and overflows there. In run E1 the
+telemetry's port buffers stood in the telemetry fence at the spine's
+center, 2.5 um on average and up to 10.3 um sideways from their pins,
+where run E0 had 0.6 um. Against try 8 on run E0's database (section 3), M7
+demand fell from 211,679 to 146,306 and M4 demand rose from 705,153 to
+851,694. Of 512 telemetry inputs, 208 crossed the north tiles on one M7
+guide, against 375 in that try.
+
+8. Global route alone on run E1's clock tree database
+=====================================================
+
+The fixes were tried by the global route alone on a copy of run E1's
+clock tree database with the stage's layer settings, at two to four
+threads, about six minutes a try with 15 rip-up rounds. The results are
+listed below.
+
+====  ======================================================  ========  =====  =====  =====  =====
+Try   Change                                                  Overflow  M4     M5     M6     M7
+====  ======================================================  ========  =====  =====  =====  =====
+1     none                                                    463       251    3      202    7
+2     telemetry buffers moved under their pins and legalised  588       304    21     260    3
+3     try 2 with M4 and M6 derated by 0.15                    168       83     9      60     16
+4     try 2 with M2 derated by 0.5 and M3 by 0.4              260       108    3      149    0
+5     M2 0.5, M3 0.4, M4 and M6 0.15                          112       75     2      33     2
+6     try 5 with the buffers of try 2                         100       28     41     29     2
+7     M4 and M6 0.15 alone                                    369       110    182    62     15
+8     try 5 with 50 rip-up rounds (3,011 s)                   67        13     11     43     0
+9     try 6 with 50 rip-up rounds (3,467 s)                   58        16     11     28     2
+10    obstructions on M2, M4 and M6 in the strips             4,813     332    125    4,068  14
+====  ======================================================  ========  =====  =====  =====  =====
+
+Moving the buffers alone (try 2) left the jogs in the strips, since a
+buffer a gcell off its pin still needs one. Derating M2 and M3 more takes
+the strips' M2 out of the router's reckoning, and derating M4 and M6 less
+gives the layer assignment the tracks that it needs there (try 5). Pin
+access in the spine also crowds M2 and M3, where 18,211 of run routed S1's
+21,533 first-round violations of the detailed route lay (record
+top-routed). The flow now derates M2 by 0.5, M3 by 0.4, M4 and M6 by 0.15
+and M5 by 0.3 (commit d9f92fa). More rip-up rounds (tries 8 and 9) brought
+the overflow down slowly at about a minute a round and were not taken.
+Obstructions in the strips (try 10) closed the layers over the tile edges
+too and overflowed 4,068 edges on M6.
+
+The remaining edges lie at the north mouth of the middle channel on M4,
+in the middle channel on M5 and M6, and on ring nets between columns in
+the south strip.
+
+9. Run E2, the global route stage on run E1's clock tree
+========================================================
+
+Run E2 ran the global route stage with the derating of try 5 on run E1's
+clock tree database (commit d9f92fa). Its global route took 1,118 s and
+overflowed 109 edges, listed below.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1349916        566695           41.98%             0 /  0 /   0
+   M3             2050688        939845           45.83%             0 /  0 /   0
+   M4             2284528       1057164           46.27%             3 /  0 /  34
+   M5             1762617        591327           33.55%             0 /  2 /  49
+   M6             1433565        311267           21.71%             3 /  0 /  25
+   M7             2342075        170371            7.27%             0 /  1 /   1
+   Total         11223389       3636669           32.40%             6 /  3 / 109
+
+Before repair, on its global-route parasitics in func, the worst setup
+slack was -15.1 ps at SS and the worst hold slack -16.6 ps at FF, and 826
+pins were over the slew limit: 272 input buffers of ports, 237 of them
+``telem_in``, whose nets ran 130 um from the pin to a buffer at the spine's
+center, 227 scan enable pins and the rest scattered.
+
+Its repair on global routes was still in the first pass of
+``repair_design`` after 25 minutes. A stack trace put the time in the
+router's maze routing under the parasitics update after each repeater, as
+in run E0, although the reroutes had one rip-up round. On a copy of its
+routes before repair, the same repair with no rip-up rounds went through
+all 71,235 nets in four minutes and inserted 602 buffers on 314 nets. The
+router's incremental reroute after legalising then spent over 15 minutes
+in collecting the nets near each overflowed edge and was stopped. The
+stage now repairs with no rip-up rounds, legalises, and routes every net
+again (commit 1a970ba). The change was run through the stage on the tile,
+where the repair and the second route took 52 s.
+
+The telemetry buffers had joined the telemetry fence through the rule
+that a cell whose nets all end in one fence joins it. A port buffer now
+joins a fence only where the fence reaches its pin, and the top holds the
+telemetry buffers in the spine's edge row under their pins, and the buffers
+of the ports at the middle channel's mouth above that mouth, while global
+placement runs (``flow/tufa_hnf/port_buffers.tcl``, commit 625bb8b). Run E3
+builds the top from placement with these changes.
+
+10. Run E3, the top from placement with the port buffers held
+==============================================================
+
+Run E3 built the top from placement with the port buffers held at the
+spine edge (commit 625bb8b) and the global route stage of commit 1a970ba.
+Its stage times are listed below.
+
+============  ==========  =====================================================
+Stage         Time        Notes
+============  ==========  =====================================================
+place         800 s       1,241 port buffers held at the spine edge
+stitch        103 s
+cts           3,079 s     setup repair -96.1 to -2.1 ps, 59 endpoints in margin
+route_global  2,210 s     global route 695 s, repair and second route 1,009 s
+============  ==========  =====================================================
+
+The telemetry buffers stood 0.1 um from their pins on average (0.2 um for
+the outputs, 1.4 um at most), against 2.5 um in run E1. The clock tree stage
+took longer than run E1's (1,771 s), since its setup repair started from
+-96.1 ps, on the spine's paths into tile 6's window inputs, and not from
+within the margin. Hold repair inserted 3,678 buffers in func, 1,658 in
+shift at FF and 31 in shift at SS, against 3,298, 1,530 and 42 in run E1.
+
+Its global route overflowed 113 edges (M4 52, M5 35, M6 14, M7 12), every
+one at the middle channel: at its north mouth on M4 and M6, where telemetry
+inputs next to the channel's keep-out still turned into the channel, and
+in the channel itself on M5 and M7, on scan and ring nets. The repair found
+81 nets over the slew limit and inserted 124 buffers on 74 nets, and the
+setup repair ended at +5.1 ps. The second route overflowed 93 edges, in 89
+gcells (M4 37, M5 19, M6 14, M7 19).
+
+Its timing on global-route parasitics is listed below, after the reports
+were run again with the constraints read on the wires (commit b6f6a48).
+Read before the wires, the constraints had taken a reference register 44 ps
+later than the mean, and hold had read -18.9 ps at 262 endpoints.
+
+=================  ==========  ==========  ==============  ==============
+Mode               Setup SS    Hold FF     Slew pins SS    Slew pins FF
+=================  ==========  ==========  ==============  ==============
+func, capture      -161.2 ps   -12.6 ps    277             n/a
+shift              0.0 ps      -10.1 ps    287             111
+=================  ==========  ==========  ==============  ==============
+
+Every func setup violator is a ``telem_in`` input into the telemetry's
+first register. The path below shows why: the clock tree stage's hold
+repair put a delay cell on the port net, and behind a 36 fF port wire with
+293 ps of slew the cell takes 196 ps at SS.
+
+.. code-block:: text
+
+      445.0 1260.4 ^ input external delay
+      178.3 1438.8 ^ telem_in[73] (in)
+      196.3 1635.0 ^ hold35778/Y (HB4xp67_ASAP7_75t_R)
+       52.3 1687.3 ^ input1647/Y (BUFx2_ASAP7_75t_L)
+       14.1 1701.4 ^ u_telemetry.middle_q[73]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                    -161.2   slack (VIOLATED)
+
+The input registers stand at the mean clock arrival with a hold budget of
+0 ps, so each input path needs about one register's hold time of delay,
+and the repair gave it as a delay cell on the slow side of the port
+buffer. The hold misses that remain are on ``rx_*`` and ``telem_in``
+inputs. Of the slew pins, 301 in a func session on the same routes were
+scan enable pins: the stage repaired under func's case analysis, which
+holds scan enable constant. It now repairs under the flow's constraints
+(commit 946936e).
+
+``scripts/clock_skew.tcl`` on run E3's global-route parasitics gave the
+figures below in ps, as in section 5.
+
+==============================  ==========================  ==========================
+Figure                          SS                          FF
+==============================  ==========================  ==========================
+Top core registers              729.1 / 766.1 / 863.1       412.4 / 433.2 / 514.9
+Tile clock pins, core           513.5 / 520.2 / 531.5       286.8 / 294.2 / 304.3
+rx registers                    19.1                        10.7
+telem_in registers              9.8                         9.4
+tx registers                    8.5                         8.8
+telem_out registers             10.0                        9.6
+Scan port registers, core       39.3                        25.0
+Phase counter                   10.3, early                 11.0, early
+==============================  ==========================  ==========================
+
+The clock arrives 128 ps later at SS on global-route wires than on the
+clock tree stage's estimates (638.1 ps mean), and the registers spread
+over 134 ps against 113 ps. Every port group stays within the 44.45 ps of
+sign-off's port skew item, the scan input registers closest to it.
+
+11. Run E4, the global route stage on run E3's clock tree
+=========================================================
+
+Run E4 ran the global route stage again on run E3's clock tree database,
+with M5 derated by 0.15 (commit b6f6a48), since the global route alone on
+that database had overflowed 219 edges with M5 at 0.3 and 58 at 0.15, and
+with the repair under the flow's constraints (commit 946936e). The stage
+took 3,460 s. Its figures are listed below against run E3's.
+
+===============================  ==============  ==============
+Figure                           Run E3          Run E4
+===============================  ==============  ==============
+First route, overflowed edges    113             208
+Nets over the slew limit         81              110
+Setup endpoints repaired         350             456
+Repair and second route          1,009 s         2,075 s
+Second route, gcells over        89              102
+func setup at SS                 -161.2 ps       -167.8 ps
+func hold at FF                  -12.6 ps        -11.8 ps
+func slew pins                   277             62
+shift setup at SS                0.0 ps          0.0 ps
+shift hold at FF                 -10.1 ps        -11.6 ps
+shift slew pins, SS and FF       287, 111        72, 0
+===============================  ==============  ==============
+
+With the repair under the flow's constraints the scan enable tree was
+repaired, and the func slew pins fell from 277 to 62. The repair also
+timed the scan paths, 456 endpoints against 350, and took twice as long.
+M5 at 0.15 overflowed more in the stage's first route, 97 edges on M7 in
+the middle channel's north half, so the derating of M5 went back to 0.3.
+The second route overflowed M4 and M6 only. Every func setup violator is
+again a ``telem_in`` input behind a hold delay cell. In run E4, 282 of the
+512 telemetry inputs ran down the middle channel's north half. The layout
+at global route is shown below.
+
+.. image:: top-closure-gate-e4.png
+   :width: 700
+   :alt: Run E4's top at global route, tiles in two rows around the spine
+
+12. What failed or went unchecked
+=================================
+
+- The gate for the closure route is not met: run E3 overflows 113 edges at
+  the middle channel, its func setup on global routes is -161.2 ps on the
+  telemetry inputs and hold -12.6 ps on the input ports, and 277 pins are
+  over the slew limit. The closure route did not start.
+- In run E3, 258 of the 512 telemetry inputs ran down the middle channel's
+  north half instead of crossing their tile on M7 (282 in run E4, section
+  11), where try 8 on
+  run E0's database crossed 375 straight. Why the router leaves M7 over the
+  tile, now that the buffers stand in the spine's edge row under the pins,
+  was not found.
+- The input registers stand at the mean arrival with a hold budget of 0 ps,
+  and the clock tree stage's hold repair gives those paths delay cells on
+  the slow side of the port buffer. Clocking the input registers a little
+  before the mean, as design review case R4 asks, was not built.
+- The clock arrives 128 ps later on global-route wires than on the clock
+  tree stage's estimates. The clock tree stage still balances on the
+  estimates.
+- The scan ports' move onto M7 over the south tiles failed (try 6 of
+  section 3), and why was not found. Their nets and the ring nets fill the
+  middle channel's south half.
+- Shift timing of the phase counter's paths into the leaf gates' latches
+  was read only as the stage's shift reports (setup 0.0 ps on run E3).
+- The detailed-route time at its cause is to be read at the next route's
+  first round, with M2 and M3 derated more.
+- Runs E0 to E4 were not signed off. Run E4's databases are those of the
+  build folder. The flow now derates M5 by 0.3 again, so its global route
+  stage reruns from run E3's clock tree database.

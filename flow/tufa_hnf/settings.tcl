@@ -44,9 +44,9 @@ set m7_strap_margin    0.6
 # M4 and M6 in the strips between the die edge and the tile rows, where
 # the telemetry jogs and the ring nets between columns run (run E1's clock
 # tree database, global route alone: 463 overflowed edges, 112 with these).
-# The rest lay in the middle channel, mostly on M5, where the ports at its
-# mouth and the side pins of tiles 4 and 5 run (run E3's clock tree
-# database, global route alone: 219 edges with M5 at 0.3, 58 at 0.15).
+# M5 stays at 0.3: at 0.15 the stage's first route overflowed 208 edges
+# against 113 (runs E4 and E3), though the global route alone had read 58
+# against 219.
 set groute_adjustment        0.3
-set groute_layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15}
+set groute_layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M6 0.15}
 set groute_iterations  5
