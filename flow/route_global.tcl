@@ -81,8 +81,12 @@ repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 5
 legalize
+# The second route names its own congestion report, since without one the
+# router wrote the report under a garbled file name in the working folder
+# (runs E3 and E4).
 tee -file $reports/route_global_repaired.txt [list \
-    global_route -allow_congestion -congestion_iterations 15 -verbose]
+    global_route -allow_congestion -congestion_iterations 15 \
+        -congestion_report_file $reports/route_congestion_repaired.rpt -verbose]
 puts "route_global: repair on global routes in [expr {[clock seconds] - $start}] s"
 report_design_area
 
