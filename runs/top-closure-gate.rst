@@ -466,8 +466,12 @@ at global route is shown below.
   north half instead of crossing their tile on M7 (282 in run E4, section
   11), where try 8 on
   run E0's database crossed 375 straight. Why the router leaves M7 over the
-  tile, now that the buffers stand in the spine's edge row under the pins,
-  was not found.
+  tile was not found. The bits from x = 189 um eastward (``telem_in[102]``
+  and up) turn into the channel, though M7 over tiles 2 and 4 keeps four of
+  nine tracks a gcell free there, and the bits west of it cross straight.
+  With the telemetry buffers moved 2 um further into the spine, the global
+  route alone on run E3's clock tree database still sent 259 bits down the
+  channel (258 without the move), so the buffers' row is not the cause.
 - The input registers stand at the mean arrival with a hold budget of 0 ps,
   and the clock tree stage's hold repair gives those paths delay cells on
   the slow side of the port buffer. Clocking the input registers a little
