@@ -103,6 +103,20 @@ proc read_constraints {mode} {
     read_sdc constraints/$level/$mode.sdc
 }
 
+# Input port nets are held during hold repair, so that hold delay goes
+# behind the port buffer at its sharp slew. A delay cell on the port net
+# was legalised away from the pin, and the long port wire cost telem_in
+# 196 ps of setup at SS (run E3).
+proc repair_hold_behind_ports {margin} {
+    set port_nets {}
+    foreach port [all_inputs] {
+        lappend port_nets [get_nets [get_full_name $port]]
+    }
+    set_dont_touch $port_nets
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+    unset_dont_touch $port_nets
+}
+
 proc save_stage {stage} {
     global build
     write_db $build/$stage.odb.tmp

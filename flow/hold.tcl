@@ -13,6 +13,13 @@ set corners [expr {[info exists ::env(HNF_CORNERS)] ? $::env(HNF_CORNERS) : {slo
 read_timing $corners
 read_db $build/$::env(HNF_FROM).odb
 set_parasitics_estimate
+
+# The port budgets take the register nearest the mean arrival as their
+# reference, so the wires are estimated before the constraints are read.
+# Read on a tree without wires, the reference of the top's input ports
+# stood 30 ps before the mean at FF, and hold repair put delay cells on
+# telem_in (run E3).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(HNF_MODE)
 
@@ -33,7 +40,8 @@ unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 # Routing took up to 6.5 ps of shift hold slack on the tile's gated
 # registers against placement estimates, so shift keeps twice the margin.
 set hold_margin [dict get {func 6 shift 12} $::env(HNF_MODE)]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+repair_hold_behind_ports $hold_margin
 legalize
 check_placement -verbose
 global_connect

@@ -8,11 +8,6 @@ source flow/$level/settings.tcl
 source flow/fences.tcl
 load_stage cts
 
-# Repair here times the functional mode alone, since a session can read
-# only one mode's constraints. Shift hold was repaired at the clock tree.
-set ::clock_tree_built 1
-read_constraints func
-
 set reports $build/reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
@@ -60,6 +55,13 @@ gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 # Repair on global routes
 # ----------------------------------------------------------------------
 
+# Repair here times the functional mode alone, since a session can read
+# only one mode's constraints. Shift hold was repaired at the clock tree.
+# The constraints are read on the global-route wires, since the port
+# budgets take the register nearest the mean arrival as their reference.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints func
 estimate_parasitics -global_routing
 set timing [open $reports/route_global_timing.txt w]
 puts $timing [format "setup_wns_ps_slow  %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
@@ -73,7 +75,7 @@ close $timing
 if {$level eq "hnf_tile"} {
     repair_design
     repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 5
-    repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+    repair_hold_behind_ports 6
     legalize
     check_placement -verbose
     global_route -start_incremental

@@ -8,13 +8,6 @@ source flow/$level/settings.tcl
 source flow/fences.tcl
 load_stage cts
 
-# The flow's constraints leave scan enable and test mode free, as in the
-# placement and clock tree stages. Under func's case analysis the repair
-# skipped the scan enable nets, and 301 scan enable pins were over the slew
-# limit on run E3's global routes.
-set ::clock_tree_built 1
-read_constraints flow
-
 set reports $build/reports
 
 # ----------------------------------------------------------------------
@@ -75,6 +68,16 @@ gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 set start [clock seconds]
 grt::set_congestion_iterations 0
 grt::set_allow_congestion 1
+estimate_parasitics -global_routing
+
+# The constraints are read on the global-route wires, since the port
+# budgets take the register nearest the mean arrival as their reference.
+# They are the flow's, with scan enable and test mode free as in the
+# placement and clock tree stages: under func's case analysis the repair
+# skipped the scan enable nets, and 301 scan enable pins were over the
+# slew limit on run E3's global routes.
+set ::clock_tree_built 1
+read_constraints flow
 estimate_parasitics -global_routing
 report_design_area
 repair_design
