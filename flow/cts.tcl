@@ -51,6 +51,34 @@ if {$level eq "tufa_hnf"} {
     }
     if {$tile_gates != 32} { error "cts: $tile_gates tile gate cells found, 32 expected" }
 
+    # Registers behind rx and telem_in get gate copies of their own, which
+    # the trunk balance clocks a little before the others (design review
+    # case R4). Port budgets count from the mean arrival with a minimum
+    # delay of 0 ps, and at FF the early and late derates alone open 38 ps
+    # between the reference register and a register at the mean (run E3's
+    # clock tree database), which hold repair otherwise fills with delay
+    # cells on every input.
+    set port_registers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rx_|telem_in)} [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB)} $master]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                } elseif {[regexp {^(SDF|DFF)} $master]} {
+                    dict set port_registers [$inst getName] 1
+                }
+            }
+        }
+    }
+    puts "cts: [dict size $port_registers] input port registers"
+    set ::port_gates {}
+
     # A cluster's registers spread over up to 270 um of the spine, so each
     # cluster gate, latch and AND, is copied into every 60 um bin of each
     # spine half that holds its registers, and each copy stands at the
@@ -77,13 +105,15 @@ if {$level eq "tufa_hnf"} {
                 continue
             }
             lassign [[$iterm getInst] getLocation] x y
-            set bin [list [expr {$x / $bin_width}] [expr {$y < $spine_middle ? 0 : 1}]]
+            set port [dict exists $port_registers [[$iterm getInst] getName]]
+            set bin  [list [expr {$x / $bin_width}] [expr {$y < $spine_middle ? 0 : 1}] $port]
             dict lappend bins $bin $iterm
         }
         if {[dict size $bins] == 0 && [llength $gates] == 0} { error "leaf gate $scope clocks no register" }
 
         # A bin with few registers joins the nearest bin with many, since
-        # its copy would need a long delay to match the full trees
+        # its copy would need a long delay to match the full trees. Port
+        # and other registers keep apart while a bin of their kind exists.
         set large [dict filter $bins script {bin sinks} {expr {[llength $sinks] >= $min_bin_sinks}}]
         if {[dict size $large]} {
             dict for {bin sinks} $bins {
@@ -91,6 +121,7 @@ if {$level eq "tufa_hnf"} {
                 set nearest ""
                 foreach other [dict keys $large] {
                     set gap [expr {abs([lindex $other 0] - [lindex $bin 0]) + abs([lindex $other 1] - [lindex $bin 1])}]
+                    if {[lindex $other 2] != [lindex $bin 2]} { set gap [expr {$gap + 1000}] }
                     if {$nearest eq "" || $gap < $distance} {
                         set nearest  $other
                         set distance $gap
@@ -142,6 +173,7 @@ if {$level eq "tufa_hnf"} {
                 }
                 incr copies
             }
+            if {[lindex $entry 0 2] eq "1"} { lappend ::port_gates [$and_cell getName] }
             $and_cell setPlacementStatus PLACED
             $and_cell setLocation $x $y
             $latch_cell setPlacementStatus PLACED
@@ -149,7 +181,7 @@ if {$level eq "tufa_hnf"} {
             incr index
         }
     }
-    puts "cts: $copies cluster gate copies"
+    puts "cts: $copies cluster gate copies, [llength $::port_gates] of them for port registers"
 
     # The AND gates drive their trees with a stronger cell, as a clock
     # buffer would, and the root muxes drive the trunks. They are resized

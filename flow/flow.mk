@@ -129,7 +129,7 @@ $(1)-stitch: $(1)-place
 	$$(call stage,$(1),stitch,$(BUILD)/$(1)/stitched.odb,$(BUILD)/$(1)/placed.odb $(2) $(HNF_ROOT)/flow/fences.tcl,$(HNF_ROOT)/flow/stitch.tcl)
 
 $(1)-cts: $(1)-stitch
-	$$(call stage,$(1),cts,$(BUILD)/$(1)/cts.odb,$(BUILD)/$(1)/stitched.odb $(2) $(3) $(HNF_ROOT)/flow/hold.tcl $(HNF_ROOT)/flow/fences.tcl,$(HNF_ROOT)/flow/cts.tcl)
+	$$(call stage,$(1),cts,$(BUILD)/$(1)/cts.odb,$(BUILD)/$(1)/stitched.odb $(2) $(3) $(HNF_ROOT)/flow/hold.tcl $(HNF_ROOT)/flow/trunk.tcl $(HNF_ROOT)/flow/fences.tcl,$(HNF_ROOT)/flow/cts.tcl)
 
 $(1)-final: $(1)-route
 	$$(call stage,$(1),final,$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/routed.odb,$(HNF_ROOT)/flow/final.tcl)

@@ -291,6 +291,15 @@ proc gate_latencies {} {
     return $latencies
 }
 
+# Gates of input port registers clock this much before the others at SS
+# on placement estimates, about 14 ps at FF. The sign-off clocks item
+# allows 44.45 ps from the mean at every corner.
+set port_lead 25.0
+proc gate_lead {gate} {
+    global port_lead
+    return [expr {[$gate getName] in $::port_gates ? $port_lead : 0.0}]
+}
+
 # Each pass brings the gates' registers toward the latest gate's before
 # the balance. The delay that all cluster gates or all tile gates of a
 # trunk lack goes at that group's root, and the rest at each gate. A pass
@@ -306,7 +315,7 @@ proc balance_trunks {} {
             set target 0.0
             dict for {gate entry} $latencies {
                 lassign $entry input latency
-                set target [expr {max($target, $input + $latency)}]
+                set target [expr {max($target, $input + $latency + [gate_lead $gate])}]
             }
             set ::trunk_target $target
         }
@@ -314,7 +323,7 @@ proc balance_trunks {} {
         set group_short [dict create]
         dict for {gate entry} $latencies {
             lassign $entry input latency
-            set gap   [expr {$target - $input - $latency}]
+            set gap   [expr {$target - [gate_lead $gate] - $input - $latency}]
             set kind  [expr {[regexp {u_ring_gate} [$gate getName]] ? "ring" : "core"}]
             set group [list $kind [expr {[regexp {g_tile\\?\[} [$gate getName]] ? "tile" : "cluster"}]]
             dict set short $gate $gap
