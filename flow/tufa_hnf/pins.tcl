@@ -77,6 +77,37 @@ for {set bit 0} {$bit < $telemetry_bits} {incr bit} {
 }
 
 # ----------------------------------------------------------------------
+# Tile scan ports
+# ----------------------------------------------------------------------
+
+# Each tile's chains enter and leave at its side pins on its west edge, so
+# their top ports stand where the channel beside that edge meets the die
+# edge, on the west die edge for tiles 0 and 1. From the middle channel's
+# south mouth 211 scan nets filled the channel's south half, and the
+# global route overflowed 121 gcells of M5 there (run E3's clock tree
+# database, global route alone).
+set tile_scan_ports {}
+for {set tile 0} {$tile < 8} {incr tile} {
+    set names {}
+    foreach port [get_ports {scan_in* scan_out*}] {
+        regexp {\[([0-9]+)\]$} [get_name $port] -> chain
+        if {$chain / 8 == $tile} { lappend names [get_name $port] }
+    }
+    set tile_box [[$block findInst u_tile$tile] getBBox]
+    set low      [expr {[$tile_box yMin] / double($dbu)}]
+    set high     [expr {[$tile_box yMax] / double($dbu)}]
+    if {$tile < 2} {
+        set region left:$low-$high
+    } else {
+        set west   [expr {[[[$block findInst u_tile[expr {$tile - 2}]] getBBox] xMax] / double($dbu)}]
+        set east   [expr {[$tile_box xMin] / double($dbu)}]
+        set region [expr {$low > $die_height / 2 ? "top" : "bottom"}]:$west-$east
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+    lappend tile_scan_ports {*}$names
+}
+
+# ----------------------------------------------------------------------
 # Buses, ring, scan and clocks
 # ----------------------------------------------------------------------
 
@@ -84,11 +115,15 @@ for {set bit 0} {$bit < $telemetry_bits} {incr bit} {
 set_io_pin_constraint -pin_names [pin_names rx_*] -region left:$spine_low-$spine_high
 set_io_pin_constraint -pin_names [pin_names tx_*] -region right:$spine_low-$spine_high
 
-# Ring, scan, test and clocks at the mouth of the middle channel, on M5,
-# so that they reach the spine through the channel and leave M7 over the
-# tiles to the telemetry bus
+# Ring, the top's scan chains, test and clocks at the mouth of the middle
+# channel, on M5, so that they reach the spine through the channel and
+# leave M7 over the tiles to the telemetry bus
+set south_ports {}
+foreach name [pin_names {ring_* scan_* clk rst_n test_clk test_mode}] {
+    if {$name ni $tile_scan_ports} { lappend south_ports $name }
+}
 set_io_pin_constraint \
-    -pin_names [pin_names {ring_* scan_* clk rst_n test_clk test_mode}] \
+    -pin_names $south_ports \
     -region bottom:[expr {$center - $south_span}]-[expr {$center + $south_span}]
 
 place_pins -hor_layers $side_layers -ver_layers $south_layers -min_distance 0.128
