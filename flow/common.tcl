@@ -105,8 +105,8 @@ proc read_constraints {mode} {
 
 # Input port nets are held during hold repair, so that hold delay goes
 # behind the port buffer at its sharp slew. A delay cell on the port net
-# was legalised away from the pin, and the long port wire cost telem_in
-# 196 ps of setup at SS (run E3).
+# was legalised away from the pin and took 196 ps at SS behind the long
+# port wire, which cost telem_in its setup (run E3).
 proc repair_hold_behind_ports {margin} {
     set port_nets {}
     foreach port [all_inputs] {
