@@ -157,12 +157,21 @@ Clocks and test      ``clk``, ``rst_n``, ``ring_clk``,      7       south, withi
                      ``ring_rst_n``, ``test_clk``,
                      ``test_mode``, ``scan_en``
 Register ring        ``ring_*``                             34      south, within 24 um of x = 238.4    M5
-Scan                 ``scan_in``, ``scan_out``,             218     south, within 24 um of x = 238.4    M5
-                     ``scan_phase``
+Top scan             ``scan_in[64:107]``,                   90      south, within 24 um of x = 238.4    M5
+                     ``scan_out[64:107]``, ``scan_phase``
+Scan, tiles 0, 1     ``scan_in[0:15]``, ``scan_out[0:15]``  32      west, y 5.1 to 59.4 and 201.5 to    M4, M6
+                                                                    255.7 um
+Scan, tiles 2, 4, 6  ``scan_in`` and ``scan_out`` 16 to     48      north, x 118.5 to 126.4, 234.4 to   M5
+                     23, 32 to 39 and 48 to 55                      242.5 and 350.4 to 358.4 um
+Scan, tiles 3, 5, 7  ``scan_in`` and ``scan_out`` 24 to     48      south, x 118.5 to 126.4, 234.4 to   M5
+                     31, 40 to 47 and 56 to 63                      242.5 and 350.4 to 358.4 um
 ===================  =====================================  ======  ==================================  ========
 
 The input bus aggregator abuts the west edge, and the consumer of the output
-bus sits at the east edge. ``telem_in[i]`` and ``telem_out[i]`` stand at the
+bus sits at the east edge. Tile t's eight chains use ``scan_in`` and
+``scan_out`` 8t to 8t + 7. Their pins stand where the channel beside the
+tile's west edge meets the die edge, so that each chain reaches the tile's
+side pins without crossing the spine. ``telem_in[i]`` and ``telem_out[i]`` stand at the
 same x, so each telemetry bit crosses the block straight from north to south.
 
 The tile's window ports lie on its long edge that faces the spine, on M3 and

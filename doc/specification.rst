@@ -653,14 +653,18 @@ Clocks and test      ``clk``, ``rst_n``, ``ring_clk``,      7       south, at th
                      ``ring_rst_n``, ``test_clk``,
                      ``test_mode``, ``scan_en``
 Register ring        ``ring_*``                             34      south, at the middle channel  M5
-Scan                 ``scan_in``, ``scan_out``,             218     south, at the middle channel  M5
-                     ``scan_phase``
+Top scan             ``scan_in[64:107]``,                   90      south, at the middle channel  M5
+                     ``scan_out[64:107]``, ``scan_phase``
+Tile scan            ``scan_in[0:63]``, ``scan_out[0:63]``  128     at each tile's channel mouth  M4 to M6
 ===================  =====================================  ======  ============================  ========
 
-The 259 pins at the middle channel lie within 24 um of the die center. The
-scan pins are 108 inputs, 108 outputs and the two bits of ``scan_phase``. The
-telemetry pins of bit i stand one above the other, so each bit crosses the die
-straight from north to south on M7.
+The 131 clock, test, ring and top scan pins lie within 24 um of the die
+center, and tile 5's 16 scan pins stand in the same channel mouth. The
+scan pins are 108 inputs, 108 outputs and the two bits of ``scan_phase``.
+Tile t's chains use ports 8t to 8t + 7, whose pins stand where the channel
+beside the tile's west edge meets the die edge, on the west edge for tiles 0
+and 1. The telemetry pins of bit i stand one above the other, so each bit
+crosses the die straight from north to south on M7.
 
 The tile's window ports lie on its spine-facing long edge on M3 and M5, and its
 ring, scan, clock and reset pins on its west edge on M4. Its power pins are on
