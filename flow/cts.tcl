@@ -53,7 +53,7 @@ if {$level eq "tufa_hnf"} {
 
     # Registers behind rx and telem_in get gate copies of their own, which
     # the trunk balance clocks a little before the others (design review
-    # case R4). Port budgets count from the mean arrival with a minimum
+    # case D2). Port budgets count from the mean arrival with a minimum
     # delay of 0 ps, and at FF the early and late derates alone open 38 ps
     # between the reference register and a register at the mean (run E3's
     # clock tree database), which hold repair otherwise fills with delay
