@@ -315,9 +315,13 @@ proc balance_trunks {} {
             set target 0.0
             dict for {gate entry} $latencies {
                 lassign $entry input latency
-                set target [expr {max($target, $input + $latency + [gate_lead $gate])}]
+                if {$input + $latency + [gate_lead $gate] > $target} {
+                    set target [expr {$input + $latency + [gate_lead $gate]}]
+                    set latest [$gate getName]
+                }
             }
             set ::trunk_target $target
+            puts [format "cts: trunk target %.1f ps set by %s" $target $latest]
         }
         set short [dict create]
         set group_short [dict create]
