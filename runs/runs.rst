@@ -51,6 +51,7 @@ closure-gate E2     d9f92fa   tufa_hnf   groute    -15.1     n/a     -16.6      
 closure-gate E3     1a970ba   tufa_hnf   groute    -161.2    -2,656  -12.6      n/a   113         58,169
 closure-gate E4     946936e   tufa_hnf   groute    -167.8    -3,529  -11.8      n/a   208         58,177
 rebuild-time        89cd43a   both       timeline  n/a       n/a     n/a        n/a   n/a         n/a
+tile-signoff D      40820ad   hnf_tile   signoff   +17.2     0       +1.3       0     0           3,755
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as

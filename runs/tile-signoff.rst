@@ -196,3 +196,42 @@ trees against the views from before the fix, so its tree and hold repair at
 the tile ports rest on clock-to-output times 46 to 62 ps short and hold
 requirements 38 to 43 ps short. Its clock tree stage runs again on the new
 views.
+
+7. Build D
+==========
+
+Build D was made from the tile's stitched database of the committed RTL by
+the flow of commit 40820ad, whose hold repair reads the port budgets on
+estimated wires and keeps its delay cells off the input port nets, and
+whose route stage reads its constraints on global-route wires. The clock
+tree stage took 257 s and the route stage 2,649 s, beside the top's
+placement at 12 threads. Hold repair inserted 912 buffers in func and
+1,578 in shift at the clock tree, against 912 and 1,566 in the last build,
+so the tile's reference register did not move. ``signoff run
+signoff/hnf_tile.toml --record -j 3`` took 47 min and ended as given
+below.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 575 s
+   PASS  clocks       21 of 21 items passed, 1583 s
+   PASS  drc          3 of 3 items passed, 2651 s
+   PASS  mutants      2 of 2 items passed, 2805 s
+   SIGNOFF PASS hnf_tile: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Its figures from the sign-off report are listed below against build C.
+
+===============================  ================  ================
+Figure                           Build C           Build D
+===============================  ================  ================
+Setup WNS, func and capture, SS  +9.7 ps           +17.2 ps
+Hold WNS, func, FF               +5.1 ps           +5.2 ps
+Hold WNS, shift, FF              +1.7 ps           +1.3 ps
+Cell area                        3,757 um2         3,755 um2
+Power, workload                  7.81 mW           7.79 mW
+===============================  ================  ================
+
+The own checks of the tile (shift simulation of the final netlist, reset
+check, floorplan check) were not run again on build D.
+
