@@ -52,13 +52,16 @@ proc pin_side {bterm} {
     return {none none 0 0}
 }
 
-# Pins matching a pattern on one edge, on the given layers, within a span
+# Pins matching a pattern, or named in a list of several, on one edge, on
+# the given layers, within a span
 proc check_pins {name pattern side layers {low ""} {high ""}} {
     global block
     set count 0
     set misses {}
     foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]]} continue
+        if {[llength $pattern] > 1} {
+            if {[$bterm getName] ni $pattern} continue
+        } elseif {![string match $pattern [$bterm getName]]} continue
         incr count
         lassign [pin_side $bterm] edge layer x y
         set along [expr {$edge in {top bottom} ? [um $x] : [um $y]}]
@@ -235,8 +238,33 @@ if {$::env(HNF_LEVEL) eq "tufa_hnf" && [load tufa_hnf]} {
     check_pins "output bus" {tx_*}       right  {M4 M6} $spine_low $spine_high
     check_pins telemetry_in  {telem_in*}  top    {M5 M7} [expr {$width / 3}] [expr {2 * $width / 3}]
     check_pins telemetry_out {telem_out*} bottom {M5 M7} [expr {$width / 3}] [expr {2 * $width / 3}]
-    foreach pattern {ring_* scan_* clk rst_n test_clk test_mode} {
+    foreach pattern {ring_* clk rst_n test_clk test_mode} {
         check_pins $pattern $pattern bottom {M5 M7} [expr {$width / 2 - 40}] [expr {$width / 2 + 40}]
+    }
+
+    # Scan ports, tile t's chains on ports 8t to 8t + 7 where the channel
+    # beside the tile's west edge meets the die edge
+    set top_scan {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match scan_* $name]} continue
+        if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain < 64} continue
+        lappend top_scan $name
+    }
+    check_pins scan_* $top_scan bottom {M5 M7} [expr {$width / 2 - 40}] [expr {$width / 2 + 40}]
+    for {set tile 0} {$tile < 8} {incr tile} {
+        set names {}
+        for {set chain [expr {8 * $tile}]} {$chain < 8 * $tile + 8} {incr chain} {
+            lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+        }
+        lassign [dict get $tiles u_tile$tile] x0 y0 x1 y1
+        if {$tile < 2} {
+            check_pins "scan of tile $tile" $names left {M4 M6} $y0 $y1
+        } else {
+            set west [lindex [dict get $tiles u_tile[expr {$tile - 2}]] 2]
+            set side [expr {$tile % 2 ? "bottom" : "top"}]
+            check_pins "scan of tile $tile" $names $side {M5 M7} $west $x0
+        }
     }
 
     # Fences, within half a micron of the spine that the tile rows leave
