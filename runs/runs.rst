@@ -52,6 +52,7 @@ closure-gate E3     1a970ba   tufa_hnf   groute    -161.2    -2,656  -12.6      
 closure-gate E4     946936e   tufa_hnf   groute    -167.8    -3,529  -11.8      n/a   208         58,177
 rebuild-time        89cd43a   both       timeline  n/a       n/a     n/a        n/a   n/a         n/a
 tile-signoff D      40820ad   hnf_tile   signoff   +17.2     0       +1.3       0     0           3,755
+closure-gate E6     1d9e00e   tufa_hnf   groute    -145.2    -986    -13.3      n/a   92          58,179
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -105,7 +106,10 @@ parasitics after repair, with the reports of commit b6f6a48, and its
 overflow that of its first global route (93 after repair). Run closure-gate
 E4 ran the global route stage again on run E3's clock tree database with M5
 derated by 0.15 and the repair under the flow's constraints, counted as for
-run E3. The rebuild time row built nothing.
+run E3. Run closure-gate E6 rebuilt both levels from synthesis on the flow
+files of commit 40820ad; its slacks are func and shift on global-route
+parasitics after repair, and its overflow the gcells over capacity after
+repair. The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a
 stand-in for every step (record rebuild-time).
