@@ -4,7 +4,13 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
-load_stage routed
+
+# The top's final layout is made from the ECO stage's database
+set source routed
+if {[info exists ::env(HNF_FINAL_SOURCE)]} {
+    set source $::env(HNF_FINAL_SOURCE)
+}
+load_stage $source
 
 # ----------------------------------------------------------------------
 # Fill

@@ -123,7 +123,7 @@ tufa_hnf-groute: tufa_hnf-place
 # Stages after placement
 # ----------------------------------------------------------------------
 
-# back_end LEVEL SDC EXTRA_INPUTS
+# back_end LEVEL SDC EXTRA_INPUTS GDS_INPUTS FINAL_FROM_STAGE FINAL_FROM_DATABASE [FINAL_ENVIRONMENT]
 define back_end
 $(1)-stitch: $(1)-place
 	$$(call stage,$(1),stitch,$(BUILD)/$(1)/stitched.odb,$(BUILD)/$(1)/placed.odb $(2) $(HNF_ROOT)/flow/fences.tcl,$(HNF_ROOT)/flow/stitch.tcl)
@@ -131,8 +131,8 @@ $(1)-stitch: $(1)-place
 $(1)-cts: $(1)-stitch
 	$$(call stage,$(1),cts,$(BUILD)/$(1)/cts.odb,$(BUILD)/$(1)/stitched.odb $(2) $(3) $(HNF_ROOT)/flow/hold.tcl $(HNF_ROOT)/flow/trunk.tcl $(HNF_ROOT)/flow/fences.tcl,$(HNF_ROOT)/flow/cts.tcl)
 
-$(1)-final: $(1)-route
-	$$(call stage,$(1),final,$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/routed.odb,$(HNF_ROOT)/flow/final.tcl)
+$(1)-final: $(1)-$(5)
+	$$(call stage,$(1),final,$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/$(6).odb,$(HNF_ROOT)/flow/final.tcl,$(7))
 
 $(1)-gds: $(1)-final
 	$(STAGE) $(BUILD)/$(1)/stamps/gds.hash $(BUILD)/$(1)/6_final.gds -- \
@@ -142,8 +142,8 @@ endef
 
 TILE_VIEWS_FINAL = $(BUILD)/hnf_tile/hnf_tile_SS.lib $(BUILD)/hnf_tile/hnf_tile_TT.lib $(BUILD)/hnf_tile/hnf_tile_FF.lib
 
-$(eval $(call back_end,hnf_tile,$(TILE_SDC),,))
-$(eval $(call back_end,tufa_hnf,$(TOP_SDC),$(TILE_VIEWS_FINAL),$(BUILD)/hnf_tile/6_final.gds))
+$(eval $(call back_end,hnf_tile,$(TILE_SDC),,,route,routed))
+$(eval $(call back_end,tufa_hnf,$(TOP_SDC),$(TILE_VIEWS_FINAL),$(BUILD)/hnf_tile/6_final.gds,eco,eco,HNF_FINAL_SOURCE=eco))
 
 # The tile routes globally and in detail in one stage. The top saves its
 # global routes, judged in every mode, before the long detailed route.
@@ -155,6 +155,11 @@ tufa_hnf-route_global: tufa_hnf-cts
 
 tufa_hnf-route: tufa_hnf-route_global
 	$(call stage,tufa_hnf,route,$(BUILD)/tufa_hnf/routed.odb,$(BUILD)/tufa_hnf/route_global.odb $(TOP_SDC),$(HNF_ROOT)/flow/route_detail.tcl)
+
+# Timing repair of the routed top on extracted wires, func then shift,
+# rerouting only the nets that repair changed
+tufa_hnf-eco: tufa_hnf-route
+	$(call stage,tufa_hnf,eco,$(BUILD)/tufa_hnf/eco.odb,$(BUILD)/tufa_hnf/routed.odb $(TOP_SDC) $(TILE_VIEWS_FINAL) $(HNF_ROOT)/flow/fences.tcl $(HNF_ROOT)/flow/route_layers.tcl,$(HNF_ROOT)/flow/eco.tcl)
 
 tufa_hnf-cts: hnf_tile-views
 tufa_hnf-gds: hnf_tile-gds
