@@ -55,6 +55,8 @@ tile-signoff D      40820ad   hnf_tile   signoff   +17.2     0       +1.3       
 closure-gate E6     1d9e00e   tufa_hnf   groute    -145.2    -986    -13.3      n/a   92          58,179
 closure-gate E7     b0abdb9   tufa_hnf   groute    +12.4     0       -31.1      n/a   0           58,279
 closure-gate E8     280d62e   tufa_hnf   groute    -3.2      -3.2    -2.5       n/a   0           58,281
+tile-signoff E      08bcd3f   hnf_tile   signoff   +17.2     0       +1.3       0     0           3,755
+closure-route R1    c486b9b   tufa_hnf   signoff   -29.5     -235    -20.8      0     0           57,990
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -114,6 +116,12 @@ parasitics after repair, and its overflow the gcells over capacity after
 repair. Runs closure-gate E7 and E8 are counted as run E6; run E7 rebuilt
 both levels from synthesis, and run E8 ran its global route stage again
 with slew repair after the last route and hold repair on global routes.
+Run tile-signoff E is the tile's sign-off on the build of run closure-gate
+E7. Run closure-route R1 is the detailed route of run closure-gate E8's
+global route, its final layout made by hand from the final script of
+commit c486b9b, and its sign-off run without the ECO stage; its cell area
+is sign-off's 11,124 um2 of top cells plus the eight tile outlines, and
+its slacks are the worst of every mode (record top-closure-route).
 The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a
