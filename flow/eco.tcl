@@ -204,13 +204,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
 # Nets that repair creates or rewires carry no extracted wires, and the
-# timer takes them as bare pins until they are routed and extracted. The
-# hold margin covers the reroute below, which moved the tile's worst
-# fast-corner hold slack by 0.75 ps when every net was routed again.
+# timer takes them as bare pins until they are routed and extracted.
+# Placement estimates for them, made before the SPEF was read, stopped
+# setup repair with GRT-0703 under the incremental global route. Hold
+# delay goes behind the port buffers, as in the earlier stages. The hold
+# margin covers the reroute below, which moved the tile's
+# worst fast-corner hold slack by 0.75 ps when every net was routed again.
 set hold_margin 2
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_hold_behind_ports $hold_margin
 log_time repair
 
 # ----------------------------------------------------------------------
