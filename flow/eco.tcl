@@ -13,8 +13,11 @@ source flow/route_layers.tcl
 # ----------------------------------------------------------------------
 
 # Each mode is repaired in a session of its own, because OpenSTA crashes
-# when one session reads a second mode's constraints. The last two
-# sessions time the final database in each mode.
+# when one session reads a second mode's constraints. The repairs are
+# placed before one routing session, since every detailed routing pass
+# covers the whole top (47 min at 12 threads on run R1), and a route after
+# each mode would take two of them. The last sessions time the final
+# database in each mode.
 #
 # Each database is extracted in a session of its own too. Extraction
 # rewrites every wire of the database in its own order, and the detailed
@@ -26,23 +29,35 @@ if {![info exists ::env(HNF_MODE)]} {
     }
     file mkdir $build/logs
 
-    proc run_session {session mode from to} {
+    proc run_session {session mode from to {corners {slow fast}}} {
         global level build
         set output $build/logs/eco_$session.out
-        if {[catch {exec env HNF_LEVEL=$level HNF_MODE=$mode HNF_FROM=$from HNF_TO=$to \
-                openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+        if {[catch {exec env HNF_LEVEL=$level HNF_SESSION=$session HNF_MODE=$mode HNF_FROM=$from HNF_TO=$to \
+                HNF_CORNERS=$corners openroad -no_init -no_splash -exit -threads $::env(THREADS) \
                 -log $build/logs/eco_$session.log flow/eco.tcl >& $output}]} {
             error "eco: $session session failed\n[exec tail -3 $output]"
         }
     }
 
-    set extracted {}
-    foreach {mode from to} {func routed eco_func shift eco_func eco func eco {} shift eco {}} {
-        if {$from ni $extracted} {
-            run_session extract_$from extract $from {}
-            lappend extracted $from
-        }
-        run_session [expr {$to eq "" ? "${mode}_check" : $mode}] $mode $from $to
+    # The repairs and the route are stages of their own
+    set part [expr {[info exists ::env(HNF_ECO_PART)] ? $::env(HNF_ECO_PART) : "all"}]
+
+    # Shift is repaired and timed a corner at a time, since its generated
+    # clocks take the slow corner's latency at the fast corner too when both
+    # are loaded. Shift hold read -291 ps at SS and -330 ps on 20,254
+    # endpoints that way on run R1's routed database.
+    if {$part in {repair all}} {
+        run_session extract_routed   extract routed         {}
+        run_session func             func    routed         eco_func
+        run_session shift_slow       shift   eco_func       eco_shift_slow slow
+        run_session shift_fast       shift   eco_shift_slow eco_placed     fast
+    }
+    if {$part in {route all}} {
+        run_session route            route   eco_placed     eco
+        run_session extract_eco      extract eco            {}
+        run_session func_check       func    eco            {}
+        run_session shift_check_slow shift   eco            {}             slow
+        run_session shift_check_fast shift   eco            {}             fast
     }
     exit
 }
@@ -50,18 +65,26 @@ if {![info exists ::env(HNF_MODE)]} {
 set mode    $::env(HNF_MODE)
 set from    $::env(HNF_FROM)
 set to      $::env(HNF_TO)
-set session [expr {$mode eq "extract" ? "extract_$from" : $to eq "" ? "${mode}_check" : $mode}]
+set session $::env(HNF_SESSION)
+set corners $::env(HNF_CORNERS)
 set reports $build/reports
 set report  $reports/eco_$session.txt
-set spef    $build/$from.spef
 set started [clock seconds]
 
-# Only the changed nets lose their wires. HNF_ECO_REROUTE=full removes
-# every signal wire instead and routes the level again on the kept guides,
-# as the fallback for a route that does not come clean. That took 61 min
-# of detailed routing on the tile, against 25 min for the changed nets of
-# a three-buffer repair.
-set reroute changed
+# The placed databases between the repairs keep the routed database's
+# wires on every net that repair left alone, and are timed on its SPEF.
+set routed_from [expr {$from eq "eco" ? "eco" : "routed"}]
+set spef        $build/$routed_from.spef
+
+# The tile reroutes only the changed nets. HNF_ECO_REROUTE=full removes
+# every signal wire instead and routes the level again on the kept guides.
+# That took 61 min of detailed routing on the tile, against 25 min for the
+# changed nets of a three-buffer repair. The top reroutes every net, since
+# each routing pass over it takes 47 to 55 min at 12 threads. After the
+# changed nets of run R1's func repair were routed, the first pass left
+# 3,923 violations and the second 1,688 at 90% of the top, where run R1's
+# full route ended clean after seven passes.
+set reroute [expr {$level eq "tufa_hnf" ? "full" : "changed"}]
 if {[info exists ::env(HNF_ECO_REROUTE)]} {
     set reroute $::env(HNF_ECO_REROUTE)
 }
@@ -79,11 +102,13 @@ proc log_time {step} {
 if {![file exists $build/$from.odb]} {
     error "eco: $build/$from.odb not found"
 }
-load_stage $from
+read_timing $corners
+read_db $build/$from.odb
+set_parasitics_estimate
 set out [open $report w]
 puts $out "ECO session $session, $from.odb to [expr {$to eq "" ? "none" : "$to.odb"}]"
 puts $out ""
-if {$mode ne "extract"} {
+if {$mode in {func shift}} {
     puts $out [format "%-8s %-6s %10s %10s %8s %8s" step corner hold_ps setup_ps hold_end setup_end]
 }
 close $out
@@ -105,12 +130,18 @@ if {$mode eq "extract"} {
     exit
 }
 
+# The routing session needs no timer
+if {$mode eq "route"} {
+    source flow/eco_route.tcl
+    exit
+}
+
 # Extraction alone annotates nothing in the timer, so the wires go through
 # a SPEF, once for each corner.
-if {![file exists $spef] || [file mtime $spef] < [file mtime $build/$from.odb]} {
-    error "eco: $spef not found or older than $from.odb"
+if {![file exists $spef] || [file mtime $spef] < [file mtime $build/$routed_from.odb]} {
+    error "eco: $spef not found or older than $routed_from.odb"
 }
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $spef
 }
 
@@ -121,7 +152,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints $mode
 set_cmd_units -time ps
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $spef
 }
 report_parasitic_annotation
@@ -133,9 +164,9 @@ if {$mode eq "shift"} {
 
 # Worst slack and missing endpoints by corner, with the misses listed
 proc report_slack {step} {
-    global report reports session
+    global report reports session corners
     set out [open $report a]
-    foreach corner {slow fast} {
+    foreach corner $corners {
         set ends {}
         foreach side {min max} {
             set paths [sta::find_timing_paths -path_delay $side -scenes $corner \
@@ -186,19 +217,10 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
-if {[info exists groute_layer_adjustments]} {
-    foreach {layer adjustment} $groute_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
+# Clock edits in the first session
+if {$level eq "tufa_hnf" && $from eq "routed"} {
+    source flow/eco_clock.tcl
 }
-if {$level eq "tufa_hnf"} {
-    set_top_routing_layers
-    set_global_routing_layer_adjustment $max_routing_layer 0.0
-    name_default_vias $max_routing_layer
-}
-global_route -start_incremental
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
@@ -208,12 +230,50 @@ unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 # Placement estimates for them, made before the SPEF was read, stopped
 # setup repair with GRT-0703 under the incremental global route. Hold
 # delay goes behind the port buffers, as in the earlier stages. The hold
-# margin covers the reroute below, which moved the tile's
-# worst fast-corner hold slack by 0.75 ps when every net was routed again.
+# margin covers the later reroute, which moved the tile's worst
+# fast-corner hold slack by 0.75 ps when every net was routed again.
 set hold_margin 2
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
 repair_hold_behind_ports $hold_margin
+
+# Hold misses that repair leaves (RSZ-0064) get delay cells ahead of the
+# register's data pin, one at a time, where setup keeps 60 ps. On run R1
+# repair stopped at -8.7 ps at SS on rx_empty and telem_in registers whose
+# setup slack was 186 to 231 ps.
+set hold_cell     HB1xp67_ASAP7_75t_R
+set setup_reserve 60.0
+set hold_inserted 0
+for {set round 0} {$round < 4} {incr round} {
+    set misses [dict create]
+    foreach corner $corners {
+        foreach path [sta::find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [$path pin]
+            if {[$pin is_top_level_port]} continue
+            dict set misses [get_full_name $pin] $pin
+        }
+    }
+    set inserted 0
+    dict for {name pin} $misses {
+        if {[get_property $pin slack_min] >= $hold_margin} continue
+        if {[get_property $pin slack_max] < $setup_reserve} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] eco_${session}_hold_$hold_inserted]
+        set net   [odb::dbNet_create $block eco_${session}_hold_${hold_inserted}_net]
+        [$inst findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$inst findITerm Y] connect $net
+        lassign [$iterm getAvgXY] found x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr hold_inserted
+        incr inserted
+    }
+    puts "eco: hold round $round, [dict size $misses] misses, $inserted delay cells"
+    if {$inserted == 0} break
+}
 log_time repair
 
 # ----------------------------------------------------------------------
@@ -248,6 +308,7 @@ if {$added + $removed == 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    close [open $build/eco_${session}_changed.txt w]
     save_stage $to
     set out [open $report a]
     puts $out "repair changed no cell"
@@ -264,142 +325,28 @@ check_placement -verbose
 log_time placement
 
 # ----------------------------------------------------------------------
-# Routing
+# Changed nets
 # ----------------------------------------------------------------------
 
-# Nets whose pins changed, moved or were added get new guides, and every
-# one of them needs a guide before the detailed router starts.
-global_route -end_incremental
+# Nets whose pins changed, moved or were added are listed for the routing
+# session, which gives them new guides and wires
 set pins_after [net_pins]
 set changed    {}
 dict for {name pins} $pins_after {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-        error "eco: net $name has no global route"
-    }
     lappend changed $name
 }
-puts "eco: [llength $changed] nets with new guides"
-log_time global_route
-
-# Wires of the named nets
-proc remove_wires {names} {
-    set block [ord::get_db_block]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
-# Route one pass for the unrouted nets, then repair passes of the stock
-# sequence. The stock sequence spends three passes on unrouted nets alone,
-# each a scan of the whole level (15 min on the tile), and those passes
-# leave kept wires at a violation as they are.
-#
-# Repair passes: offset, DRC cost, fixed-shape cost, in the router's units
-# (route shape 8, marker 32)
-set repair_passes {
-     0   8  16
-    -1   8  16
-    -2   8  16
-    -3   8  16
-    -4   8  16
-    -5   8  16
-    -6   8  16
-     0  16  24
-    -1  16  24
-    -2  16  24
-    -3  16  24
-    -4  16  24
-    -5  16  32
-    -6  16  32
-}
-
-proc route_changed_nets {drc_report} {
-    global repair_passes
-    detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-    drt::step_dr 7 0 3 8 0 8 0.95 3 1
-    foreach {offset drc_cost fixed_cost} $repair_passes {
-        if {[detailed_route_num_drvs] == 0} break
-        drt::step_dr 7 $offset 8 $drc_cost 32 $fixed_cost 0.95 0 0
-    }
-    drt::step_end
-}
-
-set drc_report $reports/eco_${session}_drc.rpt
-file delete $drc_report
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set rerouted $changed
-set retries  0
-if {$reroute eq "full"} {
-    set rerouted {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            lappend rerouted [$net getName]
-        }
-    }
-    remove_wires $rerouted
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-} else {
-    remove_wires $rerouted
-
-    # The router can stop on a pin without an access point (DRT-1231,
-    # DRT-0073) of a net that kept its wires. That net loses its wires too,
-    # and the route is tried again, twice at most.
-    while {[catch {tee -variable route_output [list route_changed_nets $drc_report]} message]} {
-        set stuck {}
-        foreach pattern {{Pin (\S+) does not have access point} {No access point for (\S+)\.$}} {
-            foreach {match pin} [regexp -all -inline -line $pattern $route_output] {
-                set iterm [$block findITerm $pin]
-                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                    lappend stuck [[$iterm getNet] getName]
-                }
-            }
-        }
-        if {[llength $stuck] == 0 || $retries == 2} {
-            error "eco: detailed route stopped ($message) after $retries retries"
-        }
-        incr retries
-        set stuck [lsort -unique $stuck]
-        puts "eco: route again without the wires of [llength $stuck] nets: $stuck"
-        remove_wires $stuck
-        lappend rerouted {*}$stuck
-        file delete $drc_report
-    }
-}
-
-if {![file exists $drc_report]} {
-    error "eco: detailed route wrote no violation report"
-}
-if {[file size $drc_report] > 0} {
-    error "eco: detailed route ended with violations, see $drc_report"
-}
-
-# Every net of two pins or more has wires
-set unrouted {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-if {[llength $unrouted] > 0} {
-    error "eco: [llength $unrouted] nets without wires after detailed route: [lrange $unrouted 0 9]"
-}
-set out [open $report a]
-puts $out [format "%-24s %6s" "reroute" $reroute]
-puts $out [format "%-24s %6d" "nets with wires removed" [llength [lsort -unique $rerouted]]]
-puts $out [format "%-24s %6d" "route retries" $retries]
+set out [open $build/eco_${session}_changed.txt w]
+puts $out [join $changed "\n"]
 close $out
-log_time detailed_route
-
-set antenna_violations [check_antennas -report_file $reports/eco_${session}_antennas.rpt]
-if {$antenna_violations > 0} {
-    error "eco: $antenna_violations antenna violations after detailed route"
-}
+puts "eco: [llength $changed] nets changed"
 
 global_connect
 save_stage $to
+report_slack placed
+set out [open $report a]
+puts $out [format "%-24s %6d" "cells new or resized" $added]
+puts $out [format "%-24s %6d" "cells removed" $removed]
+puts $out [format "%-24s %6d" "nets changed" [llength $changed]]
+close $out
 log_time total

@@ -156,10 +156,15 @@ tufa_hnf-route_global: tufa_hnf-cts
 tufa_hnf-route: tufa_hnf-route_global
 	$(call stage,tufa_hnf,route,$(BUILD)/tufa_hnf/routed.odb,$(BUILD)/tufa_hnf/route_global.odb $(TOP_SDC),$(HNF_ROOT)/flow/route_detail.tcl)
 
-# Timing repair of the routed top on extracted wires, func then shift,
-# rerouting only the nets that repair changed
-tufa_hnf-eco: tufa_hnf-route
-	$(call stage,tufa_hnf,eco,$(BUILD)/tufa_hnf/eco.odb,$(BUILD)/tufa_hnf/routed.odb $(TOP_SDC) $(TILE_VIEWS_FINAL) $(HNF_ROOT)/flow/fences.tcl $(HNF_ROOT)/flow/route_layers.tcl,$(HNF_ROOT)/flow/eco.tcl)
+# Timing and clock repair of the routed top on extracted wires, func, then
+# shift a corner at a time, placed before one route of the top
+ECO_LISTS = $(BUILD)/tufa_hnf/eco_func_changed.txt $(BUILD)/tufa_hnf/eco_shift_slow_changed.txt $(BUILD)/tufa_hnf/eco_shift_fast_changed.txt
+
+tufa_hnf-eco_placed: tufa_hnf-route
+	$(call stage,tufa_hnf,eco_placed,$(BUILD)/tufa_hnf/eco_placed.odb,$(BUILD)/tufa_hnf/routed.odb $(TOP_SDC) $(TILE_VIEWS_FINAL) $(HNF_ROOT)/flow/fences.tcl $(HNF_ROOT)/flow/route_layers.tcl $(HNF_ROOT)/flow/eco_clock.tcl,$(HNF_ROOT)/flow/eco.tcl,HNF_ECO_PART=repair)
+
+tufa_hnf-eco: tufa_hnf-eco_placed
+	$(call stage,tufa_hnf,eco,$(BUILD)/tufa_hnf/eco.odb,$(BUILD)/tufa_hnf/eco_placed.odb $(ECO_LISTS) $(TOP_SDC) $(TILE_VIEWS_FINAL) $(HNF_ROOT)/flow/fences.tcl $(HNF_ROOT)/flow/route_layers.tcl $(HNF_ROOT)/flow/eco_route.tcl,$(HNF_ROOT)/flow/eco.tcl,HNF_ECO_PART=route)
 
 tufa_hnf-cts: hnf_tile-views
 tufa_hnf-gds: hnf_tile-gds
