@@ -7,7 +7,7 @@
 # are read and the incremental global route has started, so that every
 # net that an edit touches gets a new guide.
 
-set clock_edits [dict create latch_buffers 0 bare_leaves 0 phase_cells 0 split_nets 0 split_buffers 0]
+set clock_edits [dict create latch_buffers 0 bare_buffers 0 phase_cells 0 split_nets 0 split_buffers 0]
 
 # Arrival at a pin at the slow corner, in ps
 proc slow_arrival {pin clock} {
@@ -84,17 +84,24 @@ foreach latch [$block getInsts] {
 
 # The clock tree stage built 16 leaves of the ring trunk for 4 leaves'
 # worth of gates, and 12 leaf buffers drove bare nets without wires
-# (run R1), which flat timing counts as drivers without parasitics.
-set bare_leaves 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(core|ring)_trunk_3_[0-9]+$} [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    incr bare_leaves
+# (run R1), which flat timing counts as drivers without parasitics. Trunk
+# buffers left without loads go too, since the detailed router stops on a
+# driver that no guide reaches (DRT-0222 at ring_trunk_2_12).
+set bare_buffers 0
+set removed_one 1
+while {$removed_one} {
+    set removed_one 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(core|ring)_trunk_[0-9]+_[0-9]+$} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr bare_buffers
+        set removed_one 1
+    }
 }
-dict set clock_edits bare_leaves $bare_leaves
+dict set clock_edits bare_buffers $bare_buffers
 
 # ----------------------------------------------------------------------
 # Phase counter

@@ -24,6 +24,15 @@ foreach repaired {func shift_slow shift_fast} {
 set changed [lsort -unique $changed]
 puts "eco: [llength $changed] changed nets to route"
 
+# A changed net that drives nothing stops the detailed router after its
+# setup (DRT-0222), so it stops the session here
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        error "eco: changed net $name has one pin"
+    }
+}
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
