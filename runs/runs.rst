@@ -57,6 +57,9 @@ closure-gate E7     b0abdb9   tufa_hnf   groute    +12.4     0       -31.1      
 closure-gate E8     280d62e   tufa_hnf   groute    -3.2      -3.2    -2.5       n/a   0           58,281
 tile-signoff E      08bcd3f   hnf_tile   signoff   +17.2     0       +1.3       0     0           3,755
 closure-route R1    c486b9b   tufa_hnf   signoff   -29.5     -235    -20.8      0     0           57,990
+eco X1              a16fcd4   tufa_hnf   eco       n/a       n/a     n/a        n/a   n/a         n/a
+eco X2              21d954e   tufa_hnf   eco       +0.11     0       +2.00      n/a   n/a         n/a
+eco X3              812c92e   tufa_hnf   eco       +0.11     0       +2.00      54    n/a         n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -122,6 +125,13 @@ global route, its final layout made by hand from the final script of
 commit c486b9b, and its sign-off run without the ECO stage; its cell area
 is sign-off's 11,124 um2 of top cells plus the eight tile outlines, and
 its slacks are the worst of every mode (record top-closure-route).
+Runs eco X1 to X3 are the ECO stage on run closure-route R1's routed
+database. Run X1 was stopped in its second routing pass. Run X2's slacks
+are those of its repairs on run R1's extraction with the new nets unrouted,
+func at SS and FF, and its route stopped at the router's setup. Run X3's
+slacks are counted as run X2's, and its DRC is the count after the
+fourth round of its full reroute, which was stopped in the fifth
+(record top-eco).
 The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a

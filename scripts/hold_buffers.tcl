@@ -24,7 +24,8 @@ proc database_path {level} {
 # ----------------------------------------------------------------------
 
 # repair_timing -hold names each buffer it inserts hold<N>, and resizing
-# keeps the name. Buffers of setup repair (rebuffer<N>, split<N>), of the
+# keeps the name. The ECO names the delay cells that mend what repair left
+# eco_<session>_hold_<N>. Buffers of setup repair (rebuffer<N>, split<N>), of the
 # clock tree and of port buffering are not counted. Cell area leaves out
 # fill, decap, taps and the tiles, as the cell count of SLVT share does.
 proc measure_level {level} {
@@ -49,7 +50,7 @@ proc measure_level {level} {
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         set cell_area [expr {$cell_area + $area}]
-        if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+        if {![regexp {^(hold|eco_[a-z_]+_hold_)[0-9]+$} [$inst getName]]} continue
         if {![regexp {^(BUF|HB)} [$master getName]]} {
             lappend strange "[$inst getName] ([$master getName])"
             continue
