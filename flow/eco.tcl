@@ -223,7 +223,6 @@ if {$level eq "tufa_hnf" && $from eq "routed"} {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
 # Nets that repair creates or rewires carry no extracted wires, and the
 # timer takes them as bare pins until they are routed and extracted.
@@ -235,6 +234,12 @@ unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set hold_margin 2
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
+
+# Delay cells are freed for hold repair only. Freed before slew repair,
+# HB1xp67 became the repeater of 118 long nets, whose missing wires hid
+# its weak drive, and after the reroute one such net gave 473 ps of slew
+# and func setup -103.0 ps at SS into u_tile6/win_data[423] (run eco X4).
+unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 repair_hold_behind_ports $hold_margin
 
 # Hold misses that repair leaves (RSZ-0064) get delay cells ahead of the
