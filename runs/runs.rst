@@ -60,6 +60,9 @@ closure-route R1    c486b9b   tufa_hnf   signoff   -29.5     -235    -20.8      
 eco X1              a16fcd4   tufa_hnf   eco       n/a       n/a     n/a        n/a   n/a         n/a
 eco X2              21d954e   tufa_hnf   eco       +0.11     0       +2.00      n/a   n/a         n/a
 eco X3              812c92e   tufa_hnf   eco       +0.11     0       +2.00      54    n/a         n/a
+eco X4              812c92e   tufa_hnf   signoff   -103.0    -209    -12.9      0     n/a         58,022
+eco X5              e2d9d9b   tufa_hnf   eco       +0.11     0       +2.00      n/a   n/a         n/a
+eco X6              n/a       tufa_hnf   eco       n/a       n/a     n/a        n/a   n/a         n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -131,7 +134,12 @@ are those of its repairs on run R1's extraction with the new nets unrouted,
 func at SS and FF, and its route stopped at the router's setup. Run X3's
 slacks are counted as run X2's, and its DRC is the count after the
 fourth round of its full reroute, which was stopped in the fifth
-(record top-eco).
+(record top-eco). Run X4 completed the route of run X3's repairs and was
+signed off, hold being the worst of every mode, func at FF. Run X5 repeats
+the repairs with the delay cells kept out of slew and setup repair, with its
+new nets unrouted and no route. Run X6 tried hold and setup margins of
+15 ps on the same repairs in a scratch build, changed 4,035 cells and
+stopped in legalisation with DPL-0017, and was not committed.
 The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a

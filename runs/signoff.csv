@@ -15,19 +15,19 @@ hnf_tile,setup_slack_ns,0.01723
 hnf_tile,synth_cells,19664
 hnf_tile,timed_endpoints,34716
 hnf_tile,wire_length_um,111969
-tufa_hnf,bench_cycles,2950
-tufa_hnf,bench_latency_cycles,14
+tufa_hnf,bench_cycles,2955
+tufa_hnf,bench_latency_cycles,15
 tufa_hnf,bench_throughput_gbps,1238.2
-tufa_hnf,cell_area_um2,9093.62
+tufa_hnf,cell_area_um2,11156.1
 tufa_hnf,core_area_um2,123440
 tufa_hnf,die_area_um2,124235
-tufa_hnf,excepted_endpoints,6414
+tufa_hnf,excepted_endpoints,6298
 tufa_hnf,exceptions,19
-tufa_hnf,hold_slack_ns,-0.032623
+tufa_hnf,hold_slack_ns,-0.012854
 tufa_hnf,max_delays_ns,0.889
 tufa_hnf,period_ns,0.889
-tufa_hnf,power_mw,156.535
-tufa_hnf,setup_slack_ns,-0.1928
-tufa_hnf,synth_cells,38836
-tufa_hnf,timed_endpoints,96578
-tufa_hnf,wire_length_um,1.9723e+06
+tufa_hnf,power_mw,172.87
+tufa_hnf,setup_slack_ns,-0.103044
+tufa_hnf,synth_cells,43599
+tufa_hnf,timed_endpoints,122583
+tufa_hnf,wire_length_um,2.00159e+06
