@@ -342,10 +342,10 @@ stay at 2 ps for hold and none for setup.
   capture at every corner (92.8 ps at SS). Whether the two modes' means
   can both be met by the clock tree, or need a change to the counter's
   constraints or design, has not been worked out.
-- Flat timing (``scripts/flat_timing.tcl``) on run X4's layout read func
-  and capture setup -139.8 ps and hold -36.7 ps at SS, with no net driver
-  left without parasitics (run R1 had 12). Its shift and fast-corner
-  sessions had not ended when this record was written. Clock skew, grid IR
+- Flat timing (``scripts/flat_timing.tcl``) on run X4's layout fails. It
+  read func and capture setup -139.8 ps and hold -36.7 ps at SS, hold
+  -27.2 ps at FF, and shift hold -8.9 ps at SS and -8.5 ps at FF, with no
+  net driver left without parasitics (run R1 had 12). Clock skew, grid IR
   and shift IR were not run as own checks on run X4.
 - The margins that would cover the reroute's drift were not found. At
   15 ps the repair did not legalise (run X6), and no value between was
