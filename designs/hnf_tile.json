@@ -7,6 +7,7 @@
     "rtl/hnf_counter.sv",
     "rtl/hnf_ring_node.sv",
     "rtl/hnf_ring_reset.sv",
+    "rtl/hnf_snapshot_clear.sv",
     "rtl/hnf_tile_registers.sv",
     "rtl/hnf_ones_adder.sv",
     "rtl/hnf_ones_reduce.sv",

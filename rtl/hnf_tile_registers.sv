@@ -66,6 +66,8 @@ module hnf_tile_registers
   logic [TILE_COUNTERS-1:0][47:0] snapshot;
   logic [2:0]              snapshot_clk;
   logic [47:0]             snapshot_word;
+  logic                    snapshot_clear;
+  logic                    ring_clear_refuse;
 
   // ------------------------------------------------------------------
   // Ring reset and node
@@ -127,7 +129,7 @@ module hnf_tile_registers
       lookup_status = STATUS_REFUSED;
     else if (header_config)
       lookup_status = STATUS_DONE;
-    else if (header_counter && !header_write && ring_snapshot_busy)
+    else if (header_counter && !header_write && (ring_snapshot_busy || ring_clear_refuse))
       lookup_status = STATUS_REFUSED;
     else if (header_counter && !header_write)
       lookup_status = STATUS_DONE;
@@ -243,21 +245,31 @@ module hnf_tile_registers
 
   assign snapshot_step[0] = core_snapshot;
 
+  hnf_snapshot_clear u_snapshot_clear (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .snapshot_start (snapshot_step[0]),
+    .clear          (snapshot_clear),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (node_rst_n),
+    .ring_refuse    (ring_clear_refuse)
+  );
+
   // Take part p of every count p cycles after the strobe, when the carries have reached it
   for (genvar p = 0; p < 3; p++) begin : g_snapshot_part
     hnf_clock_gate u_snapshot_gate (
       .clk       (clk),
-      .enable    (snapshot_step[p] | !rst_n),
+      .enable    (snapshot_step[p] | snapshot_clear),
       .scan_en   (scan_en),
       .gated_clk (snapshot_clk[p])
     );
 
     for (genvar r = 0; r < TILE_COUNTERS; r++) begin : g_counter
       always_ff @(posedge snapshot_clk[p]) begin
-        if (!rst_n)
-          snapshot[r][16*p+15:16*p] <= '0;
-        else
+        if (snapshot_step[p])
           snapshot[r][16*p+15:16*p] <= count[r][16*p+15:16*p];
+        else
+          snapshot[r][16*p+15:16*p] <= '0;
       end
     end
   end

@@ -39,7 +39,6 @@ module hnf_top_registers
   localparam int REQUEST_DELAY = 3;
 
   logic [TOP_COUNTERS-1:0] counter_rst_n;
-  logic [2:0]              snapshot_rst_n;
   logic                    strobe_rst_n;
   logic                    active_rst_n;
 
@@ -99,25 +98,20 @@ module hnf_top_registers
   logic [TOP_COUNTERS-1:0][47:0]  snapshot;
   logic [2:0]              snapshot_clk;
   logic [47:0]             snapshot_word;
+  logic                    snapshot_clear;
+  logic                    ring_clear_refuse;
 
   // ------------------------------------------------------------------
   // Local core resets
   // ------------------------------------------------------------------
-  // One copy for each counter, each snapshot part, the strobes with the
-  // core side of both handshakes, and the active configuration. All take
+  // One copy for each counter, the strobes with the core side of the
+  // handshakes and the snapshot clear, and the active configuration. All take
   // one input on one clock, so keep them, or synthesis merges them into
   // one flop that drives every load again.
   for (genvar r = 0; r < TOP_COUNTERS; r++) begin : g_counter_reset
     (* keep *)
     always_ff @(posedge clk) begin
       counter_rst_n[r] <= rst_n;
-    end
-  end
-
-  for (genvar p = 0; p < 3; p++) begin : g_snapshot_reset
-    (* keep *)
-    always_ff @(posedge clk) begin
-      snapshot_rst_n[p] <= rst_n;
     end
   end
 
@@ -198,7 +192,7 @@ module hnf_top_registers
     else if (header_shadow)
       lookup_status = (header_write && commit_busy) ? STATUS_REFUSED : STATUS_DONE;
     else if (header_counter && !header_write)
-      lookup_status = snapshot_busy ? STATUS_REFUSED : STATUS_DONE;
+      lookup_status = (snapshot_busy || ring_clear_refuse) ? STATUS_REFUSED : STATUS_DONE;
     else
       lookup_status = STATUS_ERROR;
   end
@@ -396,21 +390,31 @@ module hnf_top_registers
 
   assign snapshot_step[0] = snapshot_local[2];
 
+  hnf_snapshot_clear u_snapshot_clear (
+    .clk            (clk),
+    .rst_n          (strobe_rst_n),
+    .snapshot_start (snapshot_step[0]),
+    .clear          (snapshot_clear),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (node_rst_n),
+    .ring_refuse    (ring_clear_refuse)
+  );
+
   // Take part p of every count p cycles after the strobe, when the carries have reached it
   for (genvar p = 0; p < 3; p++) begin : g_snapshot_part
     hnf_clock_gate u_snapshot_gate (
       .clk       (clk),
-      .enable    (snapshot_step[p] | !snapshot_rst_n[p]),
+      .enable    (snapshot_step[p] | snapshot_clear),
       .scan_en   (scan_en),
       .gated_clk (snapshot_clk[p])
     );
 
     for (genvar r = 0; r < TOP_COUNTERS; r++) begin : g_counter
       always_ff @(posedge snapshot_clk[p]) begin
-        if (!snapshot_rst_n[p])
-          snapshot[r][16*p+15:16*p] <= '0;
-        else
+        if (snapshot_step[p])
           snapshot[r][16*p+15:16*p] <= count[r][16*p+15:16*p];
+        else
+          snapshot[r][16*p+15:16*p] <= '0;
       end
     end
   end

@@ -86,9 +86,15 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # ---- Crossings ----
-# The tile holds no synchronizer of its own. The top synchronizes each
-# handshake once and reaches every tile through pipelines of equal length,
-# so the qualifying strobes arrive at the tile's ports in their own domain.
+# The tile's only synchronizers are those of its snapshot clear. The top
+# synchronizes the commit and snapshot handshakes once and reaches every
+# tile through pipelines of equal length, so their qualifying strobes
+# arrive at the tile's ports in their own domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_snapshot_clear.request", "u_registers.u_snapshot_clear.acknowledge"]
+reason = "levels of the four-phase snapshot clear handshake, each held until the other side answers, through two flops"
+
 [[crossing]]
 scheme = "other"
 from   = ["u_registers.ttl_shadow", "u_registers.scrub_shadow", "u_registers.rules_shadow", "u_registers.dscp_shadow"]
@@ -99,4 +105,4 @@ reason = "qualified in the top: the shadow copy loads the active copy only while
 scheme = "other"
 from   = ["u_registers.snapshot"]
 to     = ["u_registers.u_node.out_data"]
-reason = "qualified in the top: the ring node reads the snapshot only after ring_snapshot_busy falls, which follows the snapshot acknowledge synchronized into the ring domain in the top, and the snapshot holds until the next request"
+reason = "the ring node takes counter reads only while ring_snapshot_busy and the clear request are low. The snapshot changes only in a copy, which starts after the top's request has waited for every tile to see busy, and in the clear after a core reset, which waits for the ring node's acknowledge one edge after its first refusal"

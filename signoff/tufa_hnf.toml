@@ -82,8 +82,8 @@ reason = "ring reset pin, released through two plain flops on ring_clk and, for 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_top_registers.u_commit_request.request", "u_top_registers.u_commit_response.acknowledge", "u_top_registers.u_snapshot_request.request", "u_top_registers.u_snapshot_response.acknowledge"]
-reason = "levels of the four-phase commit and snapshot handshakes, each held until the other side answers, through two flops"
+from   = ["u_top_registers.u_commit_request.request", "u_top_registers.u_commit_response.acknowledge", "u_top_registers.u_snapshot_request.request", "u_top_registers.u_snapshot_response.acknowledge", "u_top_registers.u_snapshot_clear.request", "u_top_registers.u_snapshot_clear.acknowledge"]
+reason = "levels of the four-phase commit, snapshot and snapshot clear handshakes, each held until the other side answers, through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,7 +100,7 @@ reason = "the shadow copy loads the active copy only while core_apply is high, w
 scheme = "qualified"
 from   = ["u_top_registers.snapshot", "u_top_registers.u_snapshot_response.error"]
 to     = ["u_top_registers.u_node.out_data", "u_top_registers.u_snapshot_request.failed"]
-reason = "the ring side reads the snapshot and its error flag only after the snapshot acknowledge, synchronized into ring_clk, has risen, and both hold until the next request"
+reason = "the ring side reads the snapshot and its error flag only after the snapshot acknowledge, synchronized into ring_clk, has risen, and takes counter reads only while the snapshot clear request is low. Both hold until the next request, and the clear after a core reset waits for the ring side's acknowledge one edge after its first refusal"
 
 [[crossing]]
 scheme = "qualified"
