@@ -12,8 +12,8 @@ source [file join $constraint_dir ports.sdc]
 source [file join $constraint_dir scan.sdc]
 
 # Design slew limit
-# The tile's timing view gives its input pins no slew limit, so repair on
-# estimated wires left a 97 fF net to tiles 6 and 7 at 1,952 ps of slew
-# (run E6's clock tree stage). The cells' own Liberty limit of 320 ps now
-# holds at the tile pins too. The sign-off modes keep the Liberty limits.
+# Repair on estimated wires once left a 97 fF net to tiles 6 and 7 at
+# 1,952 ps of slew (run E6's clock tree stage). The tile's timing views
+# hold its data inputs to the slew of its own sign-off, and the cells'
+# Liberty limit of 320 ps holds on every other net in this mode too.
 set_max_transition 320.0 [current_design]
