@@ -146,13 +146,13 @@ SIGNOFF_TILE_JOBS ?= 3
 SIGNOFF_FLOW       = THREADS=$(THREADS) THREADS_hnf_tile=$(THREADS_hnf_tile)
 
 .PHONY: signoff signoff-lanes signoff-tile-lane layout-hnf_tile layout-tufa_hnf \
-        signoff-hnf_tile signoff-tufa_hnf signoff-handoff
+        signoff-hnf_tile signoff-tufa_hnf signoff-handoff signoff-verdicts
 
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-lanes
 
 signoff-lanes: layout-tufa_hnf signoff-tile-lane .WAIT signoff-tufa_hnf own-checks-layout \
-               .WAIT own-checks-signoff signoff-handoff
+               .WAIT own-checks-signoff signoff-handoff .WAIT signoff-verdicts
 
 signoff-tile-lane: signoff-hnf_tile .WAIT own-checks-tile
 
@@ -163,9 +163,9 @@ layout-hnf_tile:
 layout-tufa_hnf: layout-hnf_tile
 	$(MAKE) --no-print-directory -j 1 -f flow/flow.mk $(SIGNOFF_FLOW) tufa_hnf-gds
 
-# A FAIL verdict (exit 1) lets the rest run, as a verdict short of PASS
-# always has. An ERROR or a run that did not end fails the step. The top's
-# levels check reads the tile's run.
+# A FAIL verdict (exit 1) lets the rest run, and signoff-verdicts fails
+# the target at the end. An ERROR or a run that did not end fails the step.
+# The top's levels check reads the tile's run.
 signoff-hnf_tile: layout-hnf_tile
 	$(SIGNOFF) run signoff/hnf_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/hnf_tile || [ $$? -eq 1 ]
 
@@ -174,6 +174,18 @@ signoff-tufa_hnf: layout-tufa_hnf signoff-hnf_tile
 
 signoff-handoff: signoff-hnf_tile signoff-tufa_hnf
 	$(MAKE) --no-print-directory handoff-views
+
+# Verdict of each level's run, PASS or OPEN, and anything else fails
+SIGNOFF_OUT ?= build/signoff
+signoff-verdicts:
+	@failed=""; \
+	for level in hnf_tile tufa_hnf; do \
+	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	        $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null) || verdict="not read"; \
+	    echo "$$level: SIGNOFF $$verdict"; \
+	    case "$$verdict" in PASS|OPEN) ;; *) failed="$$failed $$level" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------
 # Physical flow
