@@ -243,7 +243,7 @@ if {$::env(HNF_LEVEL) eq "tufa_hnf" && [load tufa_hnf]} {
     }
 
     # Scan ports, tile t's chains on ports 8t to 8t + 7 where the channel
-    # beside the tile's west edge meets the die edge
+    # beside the tile's west edge meets the south edge
     set top_scan {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -258,14 +258,10 @@ if {$::env(HNF_LEVEL) eq "tufa_hnf" && [load tufa_hnf]} {
             lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
         }
         lassign [dict get $tiles u_tile$tile] x0 y0 x1 y1
-        if {$tile < 2} {
-            check_pins "scan of tile $tile" $names left {M4 M6} $y0 $y1
-        } else {
-            set west [lindex [dict get $tiles u_tile[expr {$tile - 2}]] 2]
-            set side [expr {$tile % 2 ? "bottom" : "top"}]
-            check_pins "scan of tile $tile" $names $side {M5 M7} $west $x0
-        }
+        set west [expr {$tile < 2 ? 0.0 : [lindex [dict get $tiles u_tile[expr {$tile - 2}]] 2]}]
+        check_pins "scan of tile $tile" $names bottom {M5 M7} $west $x0
     }
+    check_pins "every scan port" {scan_*} bottom {M5 M7}
 
     # Fences, within half a micron of the spine that the tile rows leave
     foreach {name low high} [list telemetry [expr {$width / 3}] [expr {2 * $width / 3}] east_end [expr {$width - $width / 5}] $width] {

@@ -81,11 +81,22 @@ for {set bit 0} {$bit < $telemetry_bits} {incr bit} {
 # ----------------------------------------------------------------------
 
 # Each tile's chains enter and leave at its side pins on its west edge, so
-# their top ports stand where the channel beside that edge meets the die
-# edge, on the west die edge for tiles 0 and 1. From the middle channel's
-# south mouth 211 scan nets filled the channel's south half, and the
-# global route overflowed 121 gcells of M5 there (run E3's clock tree
-# database, global route alone).
+# their top ports stand on the south edge where the channel beside that
+# edge meets it, and under the west margin for tiles 0 and 1. The north
+# row's chains cross the spine in the same channel. From the middle
+# channel's south mouth 211 scan nets filled the channel's south half, and
+# the global route overflowed 121 gcells of M5 there (run E3's clock tree
+# database, global route alone), so each channel takes only its own two
+# tiles' chains.
+# The pins are placed here, evenly on the south layer's tracks of each
+# mouth, because the middle channel's mouth lies inside the span of the
+# south ports below, and place_pins left ten of tiles 4 and 5's pins
+# outside their interval there (PPL-0107).
+set scan_layer  [[ord::get_db_tech] findLayer [lindex $south_layers 0]]
+set scan_tracks [[$block findTrackGrid $scan_layer] getGridX]
+set scan_width  [expr {[$scan_layer getWidth] / double($dbu)}]
+set scan_length [expr {max(2 * $scan_width, ceil(1000 * [$scan_layer getArea] / $scan_width) / 1000.0)}]
+
 set tile_scan_ports {}
 for {set tile 0} {$tile < 8} {incr tile} {
     set names {}
@@ -93,18 +104,32 @@ for {set tile 0} {$tile < 8} {incr tile} {
         regexp {\[([0-9]+)\]$} [get_name $port] -> chain
         if {$chain / 8 == $tile} { lappend names [get_name $port] }
     }
-    set tile_box [[$block findInst u_tile$tile] getBBox]
-    set low      [expr {[$tile_box yMin] / double($dbu)}]
-    set high     [expr {[$tile_box yMax] / double($dbu)}]
+    set east [expr {[[[$block findInst u_tile$tile] getBBox] xMin] / double($dbu)}]
     if {$tile < 2} {
-        set region left:$low-$high
+        set west $core_x
     } else {
-        set west   [expr {[[[$block findInst u_tile[expr {$tile - 2}]] getBBox] xMax] / double($dbu)}]
-        set east   [expr {[$tile_box xMin] / double($dbu)}]
-        set region [expr {$low > $die_height / 2 ? "top" : "bottom"}]:$west-$east
+        set west [expr {[[[$block findInst u_tile[expr {$tile - 2}]] getBBox] xMax] / double($dbu)}]
     }
-    set_io_pin_constraint -pin_names $names -region $region
+    dict lappend mouths [list $west $east] {*}$names
     lappend tile_scan_ports {*}$names
+}
+
+dict for {mouth names} $mouths {
+    lassign $mouth west east
+    set names  [lsort -dictionary $names]
+    set tracks {}
+    foreach track $scan_tracks {
+        set x [expr {double($track) / $dbu}]
+        if {$x > $west + 0.5 && $x < $east - 0.5} { lappend tracks $x }
+    }
+    if {[llength $tracks] < 2 * [llength $names]} {
+        error "[llength $tracks] [lindex $south_layers 0] tracks for [llength $names] scan pins at $west um"
+    }
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        set x [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / [llength $names])}]]
+        place_pin -pin_name [lindex $names $index] -layer [lindex $south_layers 0] -location [list $x 0] \
+            -pin_size [list $scan_width $scan_length] -force_to_die_boundary
+    }
 }
 
 # ----------------------------------------------------------------------
