@@ -67,6 +67,12 @@ set ::clock_tree_built 1
 read_constraints flow
 estimate_parasitics -global_routing
 report_design_area
+
+# The cell list of the earlier stages is set again, since a database keeps
+# none. Without it repair_design made delay cells the repeaters of the tile
+# ring nets after the tile pins took their slew limit, 178 pins at up to
+# 191 ps against 50.3 ps (run F1).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 5
