@@ -159,19 +159,17 @@ Clocks and test      ``clk``, ``rst_n``, ``ring_clk``,      7       south, withi
 Register ring        ``ring_*``                             34      south, within 24 um of x = 238.4    M5
 Top scan             ``scan_in[64:107]``,                   90      south, within 24 um of x = 238.4    M5
                      ``scan_out[64:107]``, ``scan_phase``
-Scan, tiles 0, 1     ``scan_in[0:15]``, ``scan_out[0:15]``  32      west, y 5.1 to 59.4 and 201.5 to    M4, M6
-                                                                    255.7 um
-Scan, tiles 2, 4, 6  ``scan_in`` and ``scan_out`` 16 to     48      north, x 118.5 to 126.4, 234.4 to   M5
-                     23, 32 to 39 and 48 to 55                      242.5 and 350.4 to 358.4 um
-Scan, tiles 3, 5, 7  ``scan_in`` and ``scan_out`` 24 to     48      south, x 118.5 to 126.4, 234.4 to   M5
-                     31, 40 to 47 and 56 to 63                      242.5 and 350.4 to 358.4 um
+Scan, tiles 0, 1     ``scan_in[0:15]``, ``scan_out[0:15]``  32      south, x 0.5 to 10.5 um             M5
+Scan, tiles 2 to 7   ``scan_in[16:63]``,                    96      south, x 118.4 to 126.4, 234.3 to   M5
+                     ``scan_out[16:63]``                            242.4 and 350.2 to 358.3 um
 ===================  =====================================  ======  ==================================  ========
 
 The input bus aggregator abuts the west edge, and the consumer of the output
 bus sits at the east edge. Tile t's eight chains use ``scan_in`` and
-``scan_out`` 8t to 8t + 7. Their pins stand where the channel beside the
-tile's west edge meets the die edge, so that each chain reaches the tile's
-side pins without crossing the spine. ``telem_in[i]`` and ``telem_out[i]`` stand at the
+``scan_out`` 8t to 8t + 7. Their pins stand on the south edge where the
+channel beside the tile's west edge meets it, or under the west margin for
+tiles 0 and 1, so that each chain runs up that channel to the tile's side
+pins. The chains of the north row cross the spine there. ``telem_in[i]`` and ``telem_out[i]`` stand at the
 same x, so each telemetry bit crosses the block straight from north to south.
 
 The tile's window ports lie on its long edge that faces the spine, on M3 and
@@ -279,6 +277,13 @@ Port             SDC name    Frequency    Source
 ``ring_clk``     ring_clk    250 MHz      Register ring clock of the chip's configuration master
 ``test_clk``     test_clk    1.2 GHz      Test clock from the chip's scan controller, used only in shift
 ===============  ==========  ===========  ==============================================================
+
+``clk`` and ``ring_clk`` may have any phase. ``ring_clk`` runs at no more than
+half the frequency of ``clk`` and at no less than a tenth of it, and neither
+clock runs above its rated frequency. The upper bound lets ``clk`` see a ring
+reset of one cycle, and the lower bound lets the ring nodes enter reset before
+the core side of the handshakes leaves it, 32 cycles of ``clk`` after the ring
+reset (Tufa-HNF specification, section 6).
 
 The clock pins enter on the south edge at the middle channel and feed the clock
 root in the spine center. There one mux for each trunk selects ``clk`` or

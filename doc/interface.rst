@@ -299,8 +299,9 @@ Bits       Field       Meaning
 [8:0]      ADDRESS     Register address in the node
 =========  ==========  ======================================================
 
-The data word carries the write data, and for a read it returns with the read
-value, zero-extended. Write data is cut to the register's width. A write to a
+The data word of a write carries the write data and leaves unchanged. For a
+read it returns with the read value, zero-extended. Write data is cut to the
+register's width. A write to a
 read-only register returns ERROR and changes nothing. A node that takes a
 message sets STATUS to the larger of the STATUS it received and its own code,
 listed below. A node 15 message is
@@ -312,7 +313,7 @@ STATUS    Name       Meaning
 ========  =========  ===========================================================
 0         NONE       No node took the message
 1         DONE       Written or read
-2         REFUSED    Not done, because a commit or snapshot was in flight
+2         REFUSED    Not done, because a commit, a snapshot or a snapshot clear was in flight
 3         ERROR      Not done, because the address is not mapped or is read-only
 ========  =========  ===========================================================
 
@@ -332,7 +333,10 @@ tile, that tile refuses shadow writes (STATUS REFUSED) until that commit has
 ended at the top. A commit ends when its handshake completes, or at once when
 the top refuses it because another commit is in flight. Shadow values are
 therefore stable from before the commit is taken until after every tile has
-copied them.
+copied them. The top refuses writes to ``MIN_LENGTH`` and ``MAX_LENGTH`` while
+``COMMIT`` bit 0 is high. A tile reads all of its active configuration in one
+stage, so every packet is parsed and rewritten under one commit's
+configuration.
 
 The commit crosses into the core domain as a four-phase handshake. Its core
 side copies shadow to active in every tile and in the top through pipelines of
@@ -342,12 +346,22 @@ arrives, the core side acknowledges with an error and copies nothing.
 
 Counter reads return a snapshot. A write of any value to ``SNAPSHOT`` in the top
 starts a second four-phase handshake, whose core side copies every counter of
-the tiles and the top into its snapshot register on one beat. A snapshot is in
-flight from the cycle in which the top takes the write until its handshake
-completes, and reads of snapshot registers are refused during that time. A read
-that reaches a tile before then returns the previous snapshot, so a host reads
-counters after ``SNAPSHOT`` reads back with bit 0 low. A read of a snapshot
-register before the first snapshot after a core reset returns zero.
+the tiles and the top into its snapshot register on one edge of ``clk``. Each
+counter counts at its own pipeline stage, so one copy holds a different input
+beat for each stage, as the tables of counters in sections 6.3 and 6.4 give. A
+tile refuses reads of its snapshot registers from the fourth rising edge of
+``ring_clk`` after the one at which the top takes the write until the second
+after the handshake completes, and the top refuses its own while ``SNAPSHOT``
+bit 0 is high. A read answered before then returns the previous snapshot, so a
+host reads counters after ``SNAPSHOT`` reads back with bit 0 low.
+
+A core reset does not clear the snapshot registers at once. Each tile and the
+top refuse reads of their snapshot registers from at most four rising edges of
+``ring_clk`` after the core reset reaches them, clear the registers after the
+reset has ended, and answer reads again within ten cycles of ``ring_clk`` after
+the core reset ends. A read answered before the refusal returns the previous
+snapshot, and a read after it returns zero until the next snapshot. No read
+returns a value that is partly cleared.
 
 6.3 Tile registers
 ------------------
@@ -355,7 +369,8 @@ register before the first snapshot after a core reset returns zero.
 Each tile (node 0 to 7) holds the registers below. Configuration registers are
 written and read through their shadow copy. Counters are read from their
 snapshot and are 48 bits wide, read 16 bits at a time with word w at address
-base + w. Addresses not listed return ERROR.
+base + w. Word w holds bits 16w+15 to 16w of the counter. Addresses not listed
+return ERROR.
 
 ==============  ==========  =====  ======  ================  ======================================
 Address         Name        Bits   Access  Reset value       Function
@@ -381,7 +396,8 @@ Bit    Enables
 6      Rule 11, SYN with FIN
 =====  ===============================================
 
-The tile counters r are listed below.
+The tile counters r are listed below. Each counts the verdict of stage L8 of
+the pipeline (Tufa-HNF specification, section 3.4).
 
 ===  =====================  =========================================
 r    Name                   Counts
@@ -415,17 +431,19 @@ Address         Name             Bits   Access  Reset value  Function
 ==============  ===============  =====  ======  ===========  =================================================
 
 A write to ``COMMIT`` while a commit is in flight, or to ``SNAPSHOT`` while a
-snapshot is in flight, is refused. The top counters r are listed below. Each
+snapshot is in flight, is refused. Bit 1 of ``COMMIT`` and of ``SNAPSHOT`` is
+defined only while bit 0 is low. The top counters r are listed below with the
+pipeline stage at which each counts (Tufa-HNF specification, section 3.4). Each
 is 48 bits wide and wraps.
 
-===  =====================  ============================================================
-r    Name                   Counts
-===  =====================  ============================================================
-0    RUNTS                  Frames dropped by rule 1
-1    LENGTH_ERRORS          Frames marked with ``tx_error``
-2    PROTOCOL_ERRORS        Flags on idle segments, and starts inside an open packet
-3    DISCARDED_SEGMENTS     Orphan segments removed, including those after a core reset
-===  =====================  ============================================================
+===  =====================  =====  ============================================================
+r    Name                   Stage  Counts
+===  =====================  =====  ============================================================
+0    RUNTS                  L3     Frames dropped by rule 1
+1    LENGTH_ERRORS          L13    Frames marked with ``tx_error``
+2    PROTOCOL_ERRORS        L2     Flags on idle segments, and starts inside an open packet
+3    DISCARDED_SEGMENTS     L2     Orphan segments removed, including those after a core reset
+===  =====================  =====  ============================================================
 
 7. Clocks, resets and modes
 ===========================
@@ -439,14 +457,15 @@ can be asserted alone, at any time, and must be held low for at least one
 cycle of its clock.
 
 While the core domain is in reset, the input bus is ignored, ``tx_valid`` is
-low, every counter and snapshot register is cleared, and the active
+low, every counter is cleared, counter reads are refused, and the active
 configuration of every tile and the top returns to its reset value. The shadow
 configuration, the ring and any handshake in flight are unaffected. After the
 core reset ends, input segments are discarded and counted in
 ``DISCARDED_SEGMENTS`` until the first start, so a packet cut by the reset never
 leaves as a spliced frame. A packet whose first beats left before the reset
 leaves without an end segment. The active configuration stays at its reset values
-until the next commit.
+until the next commit. The snapshot registers are cleared after the core reset
+ends, as section 6.2 gives.
 
 While the ring domain is in reset, every node is idle and ``ring_out_valid`` is
 low, words on ``ring_in`` are lost, both handshakes return to idle and the
@@ -464,16 +483,25 @@ commit where it is. A ring reset and a new commit during such a stop can end
 with ``COMMIT`` reading done, without error, and nothing applied. The bench
 does not cover a stopped clock.
 
-The first access after each reset is given in the table below. Edges are
-counted from the first rising edge at which the reset pin is sampled high,
-which is edge 1, whatever the length of the reset.
+The edge from which each reset acts and the first access after it are given in
+the table below, in rising edges of the reset's clock. The edge from which a
+reset acts is counted from the first edge at which the pin is sampled low, and
+the first access from the first edge at which it is sampled high. Each of those
+is edge 1, whatever the length of the reset.
 
-==============  ===================================================================
-Reset           First access taken
-==============  ===================================================================
-``rst_n``       The input beat sampled at the fifth rising edge of ``clk``
-``ring_rst_n``  The ring word sampled at the eighth rising edge of ``ring_clk``
-==============  ===================================================================
+==============  ==========================================  ==========================================
+Reset           Acts                                        First access taken
+==============  ==========================================  ==========================================
+``rst_n``       The pipeline, ``tx_valid`` and the          The input beat sampled at edge 5 of
+                counters clear at edge 6 of ``clk``. Every  ``clk``
+                beat still in the pipeline at that edge is
+                lost.
+``ring_rst_n``  ``ring_out_valid`` is low from edge 5 of    The ring word sampled at edge 8 of
+                ``ring_clk``. Every word that has not       ``ring_clk``
+                reached ``ring_out_data`` by edge 4 is
+                lost, and so is every word sampled on
+                ``ring_in`` before the first access.
+==============  ==========================================  ==========================================
 
 7.2 Test modes
 --------------

@@ -80,6 +80,8 @@ Tile registers            ``hnf_tile_registers``  tile   Shadow and active confi
 Top registers             ``hnf_top_registers``   top    Commit and snapshot, frame length limits, top counters,
                                                          apply and snapshot strobes to the tiles
 Ring reset                ``hnf_ring_reset``      both   Delayed shadow reset and stretched node reset
+Snapshot clear            ``hnf_snapshot_clear``  both   Clear of the snapshot registers after a core reset,
+                                                         behind a refusal of counter reads
 Telemetry pipe            ``hnf_telemetry_pipe``  top    Two register stages on the 512-bit telemetry bus
 Test clock control        ``hnf_test_clocks``     top    Root muxes of both trunks, phase counter, phase enables
                                                          and ``scan_phase``
@@ -483,10 +485,9 @@ Copy                      Module                    Copies  Flops reset by each
 ``carry_rst_n``           ``hnf_compaction``        1       Packet carried across beats and length error
                                                             count, 31
 ``counter_rst_n[r]``      ``hnf_top_registers``     4       One counter, 54
-``snapshot_rst_n[p]``     ``hnf_top_registers``     3       One part of every snapshot, 64, and its clock
-                                                            gate
 ``strobe_rst_n``          ``hnf_top_registers``     1       Apply and snapshot strobes and the core side
-                                                            of both handshakes, 24
+                                                            of both handshakes, 24, and the snapshot
+                                                            clear's request flag
 ``active_rst_n``          ``hnf_top_registers``     1       Active configuration, 20, and its clock gate
 ========================  ========================  ======  =============================================
 
@@ -497,8 +498,9 @@ since none of its flops drives more than eight loads, and the node and shadow
 resets of the register block drive at most 24 on the 4 ns ring clock.
 
 While the core domain is in reset the input bus is ignored, ``tx_valid`` is
-low, the counters and snapshot registers clear, and the active configuration
-returns to its reset values until the next commit. While the ring domain is in
+low, the counters clear, and the active configuration returns to its reset
+values until the next commit. The snapshot registers are cleared after the
+reset ends (section 7). While the ring domain is in
 reset every ring node is idle, its output is invalid, both handshakes return to
 idle and the shadow configuration returns to its reset values. Traffic,
 counters and the active configuration are unaffected.
@@ -555,6 +557,20 @@ through equal pipelines, so that every counter is copied on one beat. The top
 raises ``ring_snapshot_busy`` to every tile before it raises the snapshot
 request toward the core domain, and lowers it only after the acknowledge, so
 that no snapshot register changes while a tile can answer a read from it.
+
+A core reset does not clear the snapshot registers directly, since the ring
+node of a tile or the top reads them with no qualifier of the core domain. In
+each tile and in the top, ``hnf_snapshot_clear`` runs a third four-phase
+handshake through ``hnf_sync``. The core reset sets a request flag, and the
+request is raised only while the acknowledge is seen low. The ring node refuses
+counter reads from the synchronized request and acknowledges one edge of
+``ring_clk`` later, when the last read taken before the refusal has registered
+its data. The core side clears the snapshot registers at the first edge of
+``clk`` at which the reset has ended and the acknowledge is seen, and then
+drops the request, which ends the refusal. A snapshot strobe that comes first
+cancels the clear, and a part that loads on the clear's edge takes its count.
+No snapshot register therefore changes while a ring node can sample it, which
+qualifies the crossing from the snapshot registers to the ring.
 
 8. Test
 =======
