@@ -71,6 +71,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
+      "+test=snapshot_reset",
       "+test=test_clocks"
     ],
     "instance": "dut.u_tile0"

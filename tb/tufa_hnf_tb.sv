@@ -34,11 +34,16 @@ module tufa_hnf_tb;
   localparam int  STREAM_AFTER     = 8;
   localparam int  WINDOW_READS     = 28;
   localparam int  WIDE_PASSES      = 65600;
+  localparam int  RESET_READS      = 56;
+  localparam int  RESET_STEPS      = 24;
+  localparam int  RESET_FROM       = 95;
+  localparam int  ANSWER_LIMIT     = 64;
   localparam real SWEEP_FROM_NS    = 84.0;
   localparam real SWEEP_TO_NS      = 104.0;
   localparam real WATCHDOG_NS      = 300000.0;
   localparam real RING_HALF_NS     = 2.0;
   localparam real RING_PHASE_NS    = 1.37;
+  localparam real RING_ALIGN_NS    = 0.3;
   localparam real TEST_HIGH_NS     = 0.4167;
   localparam real TEST_LOW_NS      = 0.4166;
 
@@ -189,6 +194,7 @@ module tufa_hnf_tb;
   real clock_low_ns;
   bit  clk_run  = 1'b1;
   bit  ring_run = 1'b1;
+  bit  ring_align = 1'b0;
   bit  test_run = 1'b0;
 
   initial begin : core_clock
@@ -217,6 +223,14 @@ module tufa_hnf_tb;
       #(RING_HALF_NS);
       ring_clk = 1'b0;
       #(RING_HALF_NS);
+
+      // Stretch this low phase so that ring_clk rises RING_ALIGN_NS after clk.
+      // No edge of the two clocks then meets for the next 600 ring cycles.
+      if (ring_align) begin
+        @(posedge clk);
+        #(RING_ALIGN_NS);
+        ring_align = 1'b0;
+      end
     end
   end
 
@@ -1789,6 +1803,220 @@ module tufa_hnf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: core reset across counter reads
+  // ------------------------------------------------------------------
+  localparam int READ_HELD    = 0;
+  localparam int READ_ZERO    = 1;
+  localparam int READ_REFUSED = 2;
+  localparam int READ_OTHER   = 3;
+
+  // Outcome of read r in step s at s * RESET_READS + r
+  int  read_outcome [$];
+  real read_start   [$];
+
+  // Ring edge at which the node's output register takes the data word of a
+  // read sent at start_ns: the top's ring input register, then two
+  // registers in each node ahead of it, then its own two.
+  function automatic real capture_ns(real start_ns, int index, int node);
+    int position;
+    position = (node == TOP_NODE) ? 8 : node;
+    return start_ns + 4.0 * RING_HALF_NS * index + RING_HALF_NS + 2.0 * RING_HALF_NS * (3 + 2 * position);
+  endfunction
+
+  // Streams counter reads of tile 3 and the top, alternating, past a short core
+  // reset. Each read returns the previous snapshot, zero or REFUSED, and no
+  // previous value follows a zero. Every read whose header enters the ring
+  // ANSWER_LIMIT ring cycles after the release or later must return zero.
+  task automatic reset_during_reads(int step, message_t targets [2], int held [2], string names [2],
+                                    inout longint longest);
+    logic [17:0] words [$];
+    logic [15:0] got [$];
+    longint      start_tick;
+    longint      release_tick;
+    longint      header_tick;
+    int          target;
+    int          status;
+    int          value;
+    bit          zero_seen [2];
+    bit          late_seen [2];
+    int          first;
+    string       what;
+
+    first = read_outcome.size();
+    for (int index = 0; index < RESET_READS; index++) begin
+      words.push_back({2'b01, header_word(targets[index % 2])});
+      words.push_back({2'b01, 16'h0000});
+      read_outcome.push_back(READ_OTHER);
+    end
+
+    // Same phase of ring_clk against clk in every step
+    ring_align = 1'b1;
+    wait (!ring_align);
+    @(ring_tick);
+
+    // Core reset while the reads pass
+    start_tick = 0;
+    release_tick = 0;
+    fork
+      ring_exchange(words, got);
+      begin
+        @(ring_tick);
+        start_tick = ring_cycle;
+        read_start.push_back($realtime);
+        wait_cycles(RESET_FROM + step);
+        rst_n = 1'b0;
+        core_reset_at = cycle;
+        after_reset_seen = 1'b0;
+        wait_cycles(PULSE_CYCLES);
+        rst_n = 1'b1;
+        release_tick = ring_cycle;
+      end
+    join
+    if (got.size() != 2 * RESET_READS) begin
+      fail($sformatf("step %0d: %0d words returned for %0d counter reads", step, got.size(), RESET_READS));
+      return;
+    end
+
+    // Returned values
+    zero_seen = '{1'b0, 1'b0};
+    late_seen = '{1'b0, 1'b0};
+    for (int index = 0; index < RESET_READS; index++) begin
+      target = index % 2;
+      status = int'(got[2*index][15:14]);
+      value = int'(got[2*index + 1]);
+      header_tick = start_tick + 2 * index;
+      what = $sformatf("step %0d, rst_n low %0d cycles after the first read: read %0d of %s word 0, header %0d ring cycles after the release",
+                       step, RESET_FROM + step, index, names[target], header_tick - release_tick);
+      if (status == REFUSED)
+        read_outcome[first + index] = READ_REFUSED;
+      else if (status == DONE && value == 0)
+        read_outcome[first + index] = READ_ZERO;
+      else if (status == DONE && value == held[target])
+        read_outcome[first + index] = READ_HELD;
+      if (header_tick >= release_tick + ANSWER_LIMIT) begin
+        late_seen[target] = 1'b1;
+        if (status != DONE || value != 0)
+          fail($sformatf("%s: %04x status %s, expected 0000 DONE", what, value, status_name(status)));
+      end else if (status == REFUSED) begin
+        if (header_tick - release_tick > longest)
+          longest = header_tick - release_tick;
+      end else if (status != DONE) begin
+        fail($sformatf("%s: status %s", what, status_name(status)));
+      end else if (value == 0) begin
+        zero_seen[target] = 1'b1;
+      end else if (value != held[target]) begin
+        fail($sformatf("%s: %04x, neither the previous snapshot %04x nor zero", what, value, held[target]));
+      end else if (zero_seen[target]) begin
+        fail($sformatf("%s: the previous snapshot %04x after a zero", what, value));
+      end
+    end
+    for (int index = 0; index < 2; index++)
+      if (!late_seen[index])
+        fail($sformatf("step %0d: no read of %s entered the ring %0d ring cycles after the release", step, names[index],
+                       ANSWER_LIMIT));
+  endtask
+
+  // Steps differ only in the reset, one clk cycle later each time. A read that
+  // returns zero in one step and the previous snapshot in the next saw its
+  // snapshot word change within one clk period before the ring edge that
+  // captured it, since that change also moved by one clk cycle.
+  task automatic check_capture_windows(message_t targets [2], int held [2], string names [2]);
+    bit    crossed [2];
+    string first [2];
+    int    target;
+    int    now;
+    int    later;
+    real   offset;
+
+    // Same clk phase at the first read of every step
+    for (int step = 1; step < read_start.size(); step++) begin
+      offset = read_start[step] - read_start[0];
+      offset = offset - period_ns * $rtoi(offset / period_ns + 0.5);
+      if (offset > 0.001 || offset < -0.001)
+        fail($sformatf("step %0d starts %0.3f ns off the clk phase of step 0, so the steps are not comparable", step,
+                       offset));
+    end
+
+    crossed = '{1'b0, 1'b0};
+    first = '{"", ""};
+    for (int step = 0; step + 1 < read_start.size(); step++) begin
+      for (int index = 0; index < RESET_READS; index++) begin
+        target = index % 2;
+        now = read_outcome[step * RESET_READS + index];
+        later = read_outcome[(step + 1) * RESET_READS + index];
+        if (now == READ_ZERO && later == READ_HELD)
+          fail($sformatf("read %0d of %s (node %0d address 0x%03x) returns 0000 in step %0d and %04x in step %0d, so in step %0d the snapshot word changed within one clk period before the capture at the ring_clk edge of %0.3f ns",
+                         index, names[target], targets[target].node, targets[target].address, step, held[target],
+                         step + 1, step, capture_ns(read_start[step], index, targets[target].node)));
+        if (now != READ_HELD && later == READ_HELD && !crossed[target]) begin
+          crossed[target] = 1'b1;
+          first[target] = $sformatf("read %0d between steps %0d and %0d", index, step, step + 1);
+        end
+      end
+    end
+
+    // Each node must see the reset's effect pass one of its reads
+    for (int index = 0; index < 2; index++) begin
+      if (crossed[index])
+        $display("NOTE [%s] %s: first read that returns the previous snapshot once the reset is one cycle later: %s",
+                 test_name, names[index], first[index]);
+      else
+        fail($sformatf("%s: no read changes to the previous snapshot from one step to the next, so the steps miss its capture edges",
+                       names[index]));
+    end
+  endtask
+
+  task automatic test_snapshot_reset();
+    int          counters [2];
+    message_t    targets [2];
+    int          held [2];
+    string       names [2];
+    longint      longest;
+    logic [31:0] nothing [$];
+
+    counters = '{8 * 3 + 3, 64};
+    reset_all();
+    load_case("commit_a", 1'b0);
+    foreach (counters[index]) begin
+      targets[index] = counter_message(counters[index], 0);
+      held[index] = int'(cnt_a[counters[index]][15:0]);
+      names[index] = counter_name(counters[index]);
+      if (held[index] == 0)
+        abort_run($sformatf("case commit_a must count %s", names[index]));
+    end
+    load_config(cfg_a, 1'b0);
+
+    // Count, snapshot, then a core reset pulse stepped one clk cycle at a time
+    longest = -2 * RESET_READS;
+    for (int step = 0; step < RESET_STEPS; step++) begin
+      if (step > 0)
+        load_config(nothing, 1'b0);
+      start_play(0, 1'b0);
+      finish_play();
+      snapshot();
+      foreach (targets[index])
+        ring_check(targets[index].node, targets[index].address, held[index],
+                   $sformatf("%s word 0 before the core reset of step %0d", names[index], step));
+      reset_during_reads(step, targets, held, names, longest);
+    end
+    check_capture_windows(targets, held, names);
+
+    // New counts after the last reset
+    load_config(nothing, 1'b0);
+    start_play(0, 1'b0);
+    finish_play();
+    check_counters(cnt_a, "case commit_a after the last core reset");
+
+    $display("NOTE [%s] core resets %0d to %0d cycles after the first read", test_name, RESET_FROM,
+             RESET_FROM + RESET_STEPS - 1);
+    if (longest == -2 * RESET_READS)
+      $display("NOTE [%s] no counter read was refused", test_name);
+    else
+      $display("NOTE [%s] the last refused counter read entered the ring %0d ring cycles after the release", test_name,
+               longest);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: test clocks and modes
   // ------------------------------------------------------------------
   int  scan_edges = 0;
@@ -2126,15 +2354,16 @@ module tufa_hnf_tb;
     test_name = name;
     $display("NOTE [%s] clk period %0.4f ns, cases from %s", name, period_ns, case_dir);
     case (name)
-      "workload":    test_workload();
-      "mixed":       test_mixed();
-      "protocol":    test_protocol();
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "ring":        test_ring();
-      "test_clocks": test_test_clocks();
-      "shift_paths": test_shift_paths();
-      default:       abort_run($sformatf("unknown run +test=%s", name));
+      "workload":       test_workload();
+      "mixed":          test_mixed();
+      "protocol":       test_protocol();
+      "core_reset":     test_core_reset();
+      "ring_reset":     test_ring_reset();
+      "ring":           test_ring();
+      "snapshot_reset": test_snapshot_reset();
+      "test_clocks":    test_test_clocks();
+      "shift_paths":    test_shift_paths();
+      default:          abort_run($sformatf("unknown run +test=%s", name));
     endcase
     finish_run();
   end
