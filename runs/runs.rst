@@ -63,6 +63,8 @@ eco X3              812c92e   tufa_hnf   eco       +0.11     0       +2.00      
 eco X4              812c92e   tufa_hnf   signoff   -103.0    -209    -12.9      0     n/a         58,022
 eco X5              e2d9d9b   tufa_hnf   eco       +0.11     0       +2.00      n/a   n/a         n/a
 eco X6              n/a       tufa_hnf   eco       n/a       n/a     n/a        n/a   n/a         n/a
+rebuild-f F1        7d5ad88   tufa_hnf   groute    -29.8     -49     -6.1       n/a   0           58,898
+rebuild-f F2        358bcf2   tufa_hnf   route     +1.6      0       -2.6       0     0           58,899
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -140,6 +142,11 @@ the repairs with the delay cells kept out of slew and setup repair, with its
 new nets unrouted and no route. Run X6 tried hold and setup margins of
 15 ps on the same repairs in a scratch build, changed 4,035 cells and
 stopped in legalisation with DPL-0017, and was not committed.
+Runs rebuild-f F1 and F2 rebuilt both levels on the snapshot clear, the
+tile input slew limits and the south scan pins. Run F2 repeated F1's
+global route stage with its repair kept off delay cells and routed it in
+detail; its slacks are those of the global route stage, and its DRC is the
+detailed router's count (record rebuild-f).
 The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a
