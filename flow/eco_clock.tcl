@@ -140,21 +140,6 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $phase_pins] == 0} { error "eco_clock: no phase counter found" }
-set phase_net [[lindex $phase_pins 0] getNet]
-foreach iterm $phase_pins {
-    if {[$iterm getNet] ne $phase_net} { error "eco_clock: the phase counter's clock pins are on different nets" }
-}
-
-# Nets up the delay chain from the phase counter, through its own delay
-# cells and those of the gate that it hangs on
-set chain [list $phase_net]
-while 1 {
-    set drivers [lmap iterm [[lindex $chain end] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
-    if {[llength $drivers] != 1} break
-    set cell [[lindex $drivers 0] getInst]
-    if {![regexp {^trunk_delay_} [$cell getName]]} break
-    lappend chain [[$cell findITerm A] getNet]
-}
 
 # Net whose arrival is nearest the latches' mean, from the pins that it
 # drives
@@ -166,37 +151,62 @@ proc net_latency {net} {
     }
     error "eco_clock: [$net getName] drives nothing"
 }
-set phase_arrival [net_latency $phase_net]
-set best_net $phase_net
-set best_arrival $phase_arrival
-foreach net [lrange $chain 1 end] {
-    set arrival [net_latency $net]
-    if {abs($arrival - $latch_mean) < abs($best_arrival - $latch_mean)} {
-        set best_net     $net
-        set best_arrival $arrival
+
+# The clock tree stage may hang the counter's two flops on nets of their
+# own (run F2), so each net is moved up its own delay chain.
+set phase_nets {}
+foreach iterm $phase_pins {
+    if {[lsearch -exact $phase_nets [$iterm getNet]] < 0} { lappend phase_nets [$iterm getNet] }
+}
+set removed_cells 0
+foreach phase_net $phase_nets {
+    set net_pins [lmap iterm $phase_pins { expr {[$iterm getNet] eq $phase_net ? $iterm : [continue]} }]
+
+    # Nets up the delay chain from the phase counter, through its own
+    # delay cells and those of the gate that it hangs on
+    set chain [list $phase_net]
+    while 1 {
+        set drivers [lmap iterm [[lindex $chain end] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $drivers] != 1} break
+        set cell [[lindex $drivers 0] getInst]
+        if {![regexp {^trunk_delay_} [$cell getName]]} break
+        lappend chain [[$cell findITerm A] getNet]
+    }
+
+    set phase_arrival [net_latency $phase_net]
+    set best_net $phase_net
+    set best_arrival $phase_arrival
+    foreach net [lrange $chain 1 end] {
+        set arrival [net_latency $net]
+        if {abs($arrival - $latch_mean) < abs($best_arrival - $latch_mean)} {
+            set best_net     $net
+            set best_arrival $arrival
+        }
+    }
+    puts [format "eco_clock: latches %.1f ps after their root mux at SS, mean of %d, phase counter net %s %.1f ps, %d delay cells ahead" \
+        $latch_mean $latch_count [$phase_net getName] $phase_arrival [expr {[llength $chain] - 1}]]
+
+    # Delay cells left without loads go
+    if {$best_net ne $phase_net} {
+        foreach iterm $net_pins {
+            $iterm disconnect
+            $iterm connect $best_net
+        }
+        set net $phase_net
+        while {[llength [$net getITerms]] == 1} {
+            set cell  [[lindex [$net getITerms] 0] getInst]
+            set input [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            incr removed_cells
+            set net $input
+        }
+        puts [format "eco_clock: phase counter moved to %s at %.1f ps after the root mux at SS" \
+            [$best_net getName] $best_arrival]
     }
 }
-puts [format "eco_clock: latches %.1f ps after their root mux at SS, mean of %d, phase counter %.1f ps, %d delay cells ahead" \
-    $latch_mean $latch_count $phase_arrival [expr {[llength $chain] - 1}]]
-
-# Delay cells left without loads go
-if {$best_net ne $phase_net} {
-    foreach iterm $phase_pins {
-        $iterm disconnect
-        $iterm connect $best_net
-    }
-    set removed_cells 0
-    set net $phase_net
-    while {[llength [$net getITerms]] == 1} {
-        set cell  [[lindex [$net getITerms] 0] getInst]
-        set input [[$cell findITerm A] getNet]
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $net
-        incr removed_cells
-        set net $input
-    }
-    puts [format "eco_clock: phase counter moved to %s at %.1f ps after the root mux at SS, %d delay cells removed" \
-        [$best_net getName] $best_arrival $removed_cells]
+if {$removed_cells > 0} {
+    puts "eco_clock: $removed_cells phase counter delay cells removed"
     dict set clock_edits phase_cells $removed_cells
 }
 
