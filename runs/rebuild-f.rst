@@ -186,7 +186,36 @@ of 34.1 GB, against 2 h 43 min for run R1's route of run E8. The machine
 ran the bench of a helper beside it and nothing else. The antenna check
 after the route found no violation.
 
-7. Stage times
+7. ECO of run F2, placed
+========================
+
+The ECO stage's clock edits stopped on run F2's routed database with "the
+phase counter's clock pins are on different nets", since the clock tree
+stage had hung the counter's two flops on nets of their own. Commit
+3ad98d4 moves each net up its own delay chain. The two nets then moved
+from 465.7 and 480.2 ps to 373.5 and 371.2 ps after the root mux at SS,
+against the leaf latches' mean of 355.1 ps, and five delay cells were
+removed.
+
+The placed stage of the ECO took 504 s at 12 threads. Its sessions read the
+figures below, before repair on the routed extraction and after it with
+the new nets unrouted.
+
+=======================  ==================  ==================
+Figure                   Before repair       Placed
+=======================  ==================  ==================
+Func setup at SS         -47.02 ps (88)      +0.48 ps
+Func hold at SS          -6.67 ps (23)       +2.34 ps
+Func hold at FF          -12.94 ps (171)     +2.02 ps
+Shift hold at SS         -6.70 ps (1)        +2.34 ps
+Shift hold at FF         -1.88 ps (1)        +2.02 ps
+=======================  ==================  ==================
+
+Func repair made 593 cells new or resized, removed 18 and changed 1,114
+nets, with 63 delay cells in two hold rounds. The shift sessions changed
+four cells. The ECO's route of the top was started on this database.
+
+8. Stage times
 ==============
 
 The stage times of runs F1 and F2 are listed below.
@@ -201,15 +230,17 @@ top stitch          67 s
 top cts             811 s
 top route_global    2,257 s     run F1; 1,951 s in run F2
 top route           3,891 s     run F2
+top eco_placed      504 s       run F2, 12 threads
 ==================  ==========  ===================================
 
-8. What failed or was not checked
+9. What failed or was not checked
 =================================
 
 * Neither level was signed off on the change set. The tile was rebuilt
   to its views, but its sign-off run was not made. The top's detailed
-  route of run F2 ended clean, and its ECO stage was started but had not
-  ended when this record was written. The GDS and sign-off of the top have
+  route of run F2 ended clean, and the ECO's placed stage met setup and
+  hold with the new nets unrouted, but the ECO's route had not ended when
+  this record was written. The GDS and sign-off of the top have
   not run on it.
 * The interface's bound of ten ring_clk cycles from the end of a core
   reset until counter reads are answered again comes from the RTL's

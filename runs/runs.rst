@@ -65,6 +65,7 @@ eco X5              e2d9d9b   tufa_hnf   eco       +0.11     0       +2.00      
 eco X6              n/a       tufa_hnf   eco       n/a       n/a     n/a        n/a   n/a         n/a
 rebuild-f F1        7d5ad88   tufa_hnf   groute    -29.8     -49     -6.1       n/a   0           58,898
 rebuild-f F2        358bcf2   tufa_hnf   route     +1.6      0       -2.6       0     0           58,899
+rebuild-f F2 eco    3ad98d4   tufa_hnf   eco       +0.48     0       +2.02      n/a   n/a         n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -146,7 +147,8 @@ Runs rebuild-f F1 and F2 rebuilt both levels on the snapshot clear, the
 tile input slew limits and the south scan pins. Run F2 repeated F1's
 global route stage with its repair kept off delay cells and routed it in
 detail; its slacks are those of the global route stage, and its DRC is the
-detailed router's count (record rebuild-f).
+detailed router's count. Row F2 eco is the ECO's placed stage on run F2's
+routed database, with its new nets unrouted (record rebuild-f).
 The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a
