@@ -65,6 +65,7 @@ eco X5              e2d9d9b   tufa_hnf   eco       +0.11     0       +2.00      
 eco X6              n/a       tufa_hnf   eco       n/a       n/a     n/a        n/a   n/a         n/a
 rebuild-f F1        7d5ad88   tufa_hnf   groute    -29.8     -49     -6.1       n/a   0           58,898
 rebuild-f F2        358bcf2   tufa_hnf   route     +1.6      0       -2.6       0     0           58,899
+rebuild-f tile F1   1df84f6   hnf_tile   signoff   +28.7     0       +0.4       0     0           3,785
 rebuild-f F2 eco    3ad98d4   tufa_hnf   eco       +0.48     0       +2.02      n/a   n/a         n/a
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 

@@ -2,19 +2,19 @@ name,figure,value
 hnf_tile,bench_cycles,2955
 hnf_tile,bench_latency_cycles,15
 hnf_tile,bench_throughput_gbps,1238.2
-hnf_tile,cell_area_um2,3755.41
-hnf_tile,core_area_um2,5684.2
-hnf_tile,die_area_um2,5858.23
-hnf_tile,excepted_endpoints,1732
+hnf_tile,cell_area_um2,3785.11
+hnf_tile,core_area_um2,5681.33
+hnf_tile,die_area_um2,5855.3
+hnf_tile,excepted_endpoints,1748
 hnf_tile,exceptions,7
-hnf_tile,hold_slack_ns,0.001342
+hnf_tile,hold_slack_ns,0.000403
 hnf_tile,max_delays_ns,0.889
 hnf_tile,period_ns,0.889
-hnf_tile,power_mw,7.78581
-hnf_tile,setup_slack_ns,0.01723
-hnf_tile,synth_cells,19664
-hnf_tile,timed_endpoints,34716
-hnf_tile,wire_length_um,111969
+hnf_tile,power_mw,7.93164
+hnf_tile,setup_slack_ns,0.028666
+hnf_tile,synth_cells,19619
+hnf_tile,timed_endpoints,34758
+hnf_tile,wire_length_um,114273
 tufa_hnf,bench_cycles,2955
 tufa_hnf,bench_latency_cycles,15
 tufa_hnf,bench_throughput_gbps,1238.2
