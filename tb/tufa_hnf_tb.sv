@@ -2011,6 +2011,9 @@ module tufa_hnf_tb;
              RESET_FROM + RESET_STEPS - 1);
     if (longest == -2 * RESET_READS)
       $display("NOTE [%s] no counter read was refused", test_name);
+    else if (longest < 0)
+      $display("NOTE [%s] the last refused counter read entered the ring %0d ring cycles before the release", test_name,
+               -longest);
     else
       $display("NOTE [%s] the last refused counter read entered the ring %0d ring cycles after the release", test_name,
                longest);
