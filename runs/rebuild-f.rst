@@ -281,6 +281,13 @@ top eco_placed      504 s       run F2, 12 threads
   handshake path. The bench checks only that reads whose header enters the
   ring 64 ring cycles after the release return zero, and it steps a
   two-cycle pulse only, so a long reset's clear is not stepped.
+* The bench run's value check (previous snapshot, zero or REFUSED) cannot
+  fail in a zero-delay simulation. It, the ordering check and the 64-cycle
+  check were seen to fail only on a copy of the bench with a wrong
+  expected value. The run reads word 0 of tile 3 and the top alone, and
+  its ring clock stretch before each step keeps the clock edges apart only
+  at the 0.889 ns period; a phase check guards the steps at others. The
+  run was not played on a netlist.
 * The tile input slew limits hold at FF on 79 tile pins only after the
   ECO, which has not run. The global route stage repairs slew at SS only.
 * The edge from which the ring reset acts (edge 5 of ``ring_clk``) was
