@@ -53,7 +53,15 @@ if {![info exists ::env(HNF_MODE)]} {
         run_session shift_fast       shift   eco_shift_slow eco_placed     fast
     }
     if {$part in {route all}} {
-        run_session route            route   eco_placed     eco
+        # A violation against a tile's fixed shape can outlast the router's
+        # passes (run F2's ECO ended on one M4 spacing at u_tile4). Its nets
+        # are then routed again alone, from the route's saved database.
+        file delete $build/eco_violations.odb
+        if {[catch {run_session route route eco_placed eco} message]} {
+            if {![file exists $build/eco_violations.odb]} { error $message }
+            puts "eco: route ended on violations, routing their nets again"
+            run_session route_again route eco_violations eco
+        }
         run_session extract_eco      extract eco            {}
         run_session func_check       func    eco            {}
         run_session shift_check_slow shift   eco            {}             slow

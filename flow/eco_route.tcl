@@ -21,6 +21,27 @@ foreach repaired {func shift_slow shift_fast} {
     }
     close $file
 }
+
+# A route that ended on violations is routed again from its database with
+# only the nets that its report names, in a session of its own
+if {$from eq "${to}_violations"} {
+    set reroute  changed
+    set changed  {}
+    set file     [open $reports/eco_route_drc.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        foreach candidate [list $name [string map {\\ {}} $name]] {
+            set net [$block findNet $candidate]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend changed $candidate
+                break
+            }
+        }
+    }
+    close $file
+    if {[llength $changed] == 0} {
+        error "eco: no net of the route's violation report found"
+    }
+}
 set changed [lsort -unique $changed]
 puts "eco: [llength $changed] changed nets to route"
 
@@ -139,7 +160,7 @@ if {$reroute eq "full"} {
         }
     }
     remove_wires $rerouted
-    detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
 } else {
     remove_wires $rerouted
 
@@ -172,6 +193,7 @@ if {![file exists $drc_report]} {
     error "eco: detailed route wrote no violation report"
 }
 if {[file size $drc_report] > 0} {
+    write_db $build/${to}_violations.odb
     error "eco: detailed route ended with violations, see $drc_report"
 }
 
