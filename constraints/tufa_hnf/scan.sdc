@@ -16,10 +16,11 @@ proc scan_group {port} {
 }
 
 # Ports whose chain starts on a ring flop. The tile's stitching puts each
-# shift group's ring flops first, so tile chains 0 to 2 start on one (the
-# tile's scan chain description). The top's own chains are found from the
-# ring registers' scan inputs, through any buffers, since the flow stitches
-# them by location.
+# shift group's ring flops first, and the chains that start on one are read
+# from the setup arcs of the tile's timing view, since their count follows
+# the tile's ring flops (chains 0 to 3 since the snapshot clear). The top's
+# own chains are found from the ring registers' scan inputs, through any
+# buffers, since the flow stitches them by location.
 proc port_behind {pin} {
     for {set hop 0} {$hop < 8} {incr hop} {
         set net [get_nets -quiet -of_objects $pin]
@@ -35,11 +36,48 @@ proc port_behind {pin} {
     return ""
 }
 
+# Without the view, as in flat timing, each ring flop's scan input is
+# traced back through buffers to the tile port that feeds it
+proc ring_first_chains {} {
+    set chains {}
+    set cell [lindex [get_lib_cells -quiet */hnf_tile] 0]
+    if {$cell ne ""} {
+        foreach arc_set [$cell timing_arc_sets] {
+            set from [$arc_set from]
+            if {$from eq "NULL" || [$from name] ne "ring_clk" || [$arc_set role] ne "setup"} continue
+            if {[regexp {^scan_in\[([0-9]+)\]$} [[$arc_set to] name] -> chain]} {
+                lappend chains $chain
+            }
+        }
+    } else {
+        foreach pin [all_registers -clock ring_clk -data_pins] {
+            if {![string match u_tile*/SI [get_full_name $pin]]} continue
+            for {set hop 0} {$hop < 8} {incr hop} {
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq ""} break
+                if {[regexp {^u_tile[0-9]+/scan_in\[([0-9]+)\]$} [get_full_name $net] -> chain]} {
+                    lappend chains $chain
+                    break
+                }
+                set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+                if {$driver eq ""} break
+                set cell [get_cells -of_objects $driver]
+                if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+                set pin [get_pins -of_objects $cell -filter "direction == input"]
+            }
+        }
+    }
+    set chains [lsort -unique -integer $chains]
+    if {[llength $chains] == 0} { error "scan.sdc: no tile chain found that starts on a ring flop" }
+    return $chains
+}
+
 proc ring_first_ports {} {
-    set found {}
+    set found  {}
+    set chains [ring_first_chains]
     foreach port [get_ports scan_in*] {
         regexp {\[([0-9]+)\]$} [get_full_name $port] -> index
-        if {$index < 64 && $index % 8 < 3} { lappend found [get_full_name $port] }
+        if {$index < 64 && $index % 8 in $chains} { lappend found [get_full_name $port] }
     }
     foreach pin [all_registers -clock ring_clk -data_pins] {
         if {![string match */SI [get_full_name $pin]]} continue
