@@ -37,7 +37,9 @@ proc port_behind {pin} {
 }
 
 # Without the view, as in flat timing, each ring flop's scan input is
-# traced back through buffers to the tile port that feeds it
+# traced back through buffers to the tile port that feeds it. Synthesis
+# reads the tile as a bare macro, whose pins carry no timing, and finds
+# neither.
 proc ring_first_chains {} {
     set chains {}
     set cell [lindex [get_lib_cells -quiet */hnf_tile] 0]
@@ -49,27 +51,32 @@ proc ring_first_chains {} {
                 lappend chains $chain
             }
         }
-    } else {
-        foreach pin [all_registers -clock ring_clk -data_pins] {
-            if {![string match u_tile*/SI [get_full_name $pin]]} continue
-            for {set hop 0} {$hop < 8} {incr hop} {
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net eq ""} break
-                if {[regexp {^u_tile[0-9]+/scan_in\[([0-9]+)\]$} [get_full_name $net] -> chain]} {
-                    lappend chains $chain
-                    break
-                }
-                set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-                if {$driver eq ""} break
-                set cell [get_cells -of_objects $driver]
-                if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
-                set pin [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $chains] == 0} { error "scan.sdc: the tile's timing view has no scan input on ring_clk" }
+        return [lsort -unique -integer $chains]
+    }
+
+    set tile_pins {}
+    foreach pin [all_registers -clock ring_clk -data_pins] {
+        if {[string match u_tile*/SI [get_full_name $pin]]} { lappend tile_pins $pin }
+    }
+    if {[llength $tile_pins] == 0} { return {} }
+    foreach pin $tile_pins {
+        for {set hop 0} {$hop < 8} {incr hop} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} break
+            if {[regexp {^u_tile[0-9]+/scan_in\[([0-9]+)\]$} [get_full_name $net] -> chain]} {
+                lappend chains $chain
+                break
             }
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} break
+            set cell [get_cells -of_objects $driver]
+            if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+            set pin [get_pins -of_objects $cell -filter "direction == input"]
         }
     }
-    set chains [lsort -unique -integer $chains]
-    if {[llength $chains] == 0} { error "scan.sdc: no tile chain found that starts on a ring flop" }
-    return $chains
+    if {[llength $chains] == 0} { error "scan.sdc: no tile scan input traced to a ring flop" }
+    return [lsort -unique -integer $chains]
 }
 
 proc ring_first_ports {} {
