@@ -37,21 +37,23 @@ proc port_behind {pin} {
 }
 
 # Without the view, as in flat timing, each ring flop's scan input is
-# traced back through buffers to the tile port that feeds it. Synthesis
-# reads the tile as a bare macro, whose pins carry no timing, and finds
-# neither.
+# traced back through buffers to the tile port that feeds it. The placed
+# tile's view, which the top's early stages read, is written before the
+# tile's chains are stitched, so its scan inputs carry no timing and no
+# chain is taken as ring-first.
 proc ring_first_chains {} {
     set chains {}
     set cell [lindex [get_lib_cells -quiet */hnf_tile] 0]
     if {$cell ne ""} {
+        set timed 0
         foreach arc_set [$cell timing_arc_sets] {
             set from [$arc_set from]
-            if {$from eq "NULL" || [$from name] ne "ring_clk" || [$arc_set role] ne "setup"} continue
-            if {[regexp {^scan_in\[([0-9]+)\]$} [[$arc_set to] name] -> chain]} {
-                lappend chains $chain
-            }
+            if {$from eq "NULL" || [$arc_set role] ne "setup"} continue
+            if {![regexp {^scan_in\[([0-9]+)\]$} [[$arc_set to] name] -> chain]} continue
+            incr timed
+            if {[$from name] eq "ring_clk"} { lappend chains $chain }
         }
-        if {[llength $chains] == 0} { error "scan.sdc: the tile's timing view has no scan input on ring_clk" }
+        if {$timed > 0 && [llength $chains] == 0} { error "scan.sdc: the tile's timing view has no scan input on ring_clk" }
         return [lsort -unique -integer $chains]
     }
 
