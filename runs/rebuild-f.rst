@@ -213,10 +213,172 @@ Shift hold at FF         -1.88 ps (1)        +2.02 ps
 
 Func repair made 593 cells new or resized, removed 18 and changed 1,114
 nets, with 63 delay cells in two hold rounds. The shift sessions changed
-four cells. The ECO's route of the top was started on this database.
+four cells.
 
-8. Tile sign-off on run F1's build
-==================================
+8. ECO route of run F2
+======================
+
+The ECO's route removes every signal wire and routes the top again on the
+kept guides. Its first run ended its ten passes on one violation, and the
+stage stopped without a database.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1.
+   violation type: Metal Spacing
+           srcs: net:ring_data\[83\] inst:u_tile4
+           bbox = (242.3520, 201.3840) - (242.4170, 201.4500) on Layer M4
+   Error: eco.tcl, 137 eco: detailed route ended with violations
+
+The last passes took seconds each, and the count had fallen from six to
+one over the last five of them. Commit 145cbd2 lets the full reroute run up
+to 30 passes, saves ``eco_violations.odb`` when violations remain, and then
+routes only the nets that the violation report names, in a session of its
+own. The router repeated the first run's counts pass for pass and ended
+clean after pass 12, so the second session was not needed. Its counts are
+listed below.
+
+=========  ==========
+Pass       Violations
+=========  ==========
+0          22,660
+1          2,450
+2          1,389
+3          71
+4 to 10    27, 6, 6, 5, 5, 5, 1
+11         0
+=========  ==========
+
+The route took 4,166 s at 12 threads, with a peak of 35.6 GB. The
+repaired paths moved with the new wires. The ECO's own timing sessions on
+the rerouted database read the figures below.
+
+=======================  ==================  ==================
+Figure                   Placed              Routed
+=======================  ==================  ==================
+Func setup at SS         +0.48 ps            -33.25 ps (11)
+Func hold at SS          +2.34 ps            +0.51 ps
+Func hold at FF          +2.02 ps            -7.82 ps (10)
+Shift hold at FF         +2.02 ps            -7.82 ps (8)
+=======================  ==================  ==================
+
+Ten of the eleven setup misses end on telemetry middle registers, the worst
+at ``u_telemetry.middle_q[459]``. The worst hold miss ends on the SI pin of
+``u_boundary.in_sop_q[0]``. Shift setup reads 0.00 ps on 33 latch
+endpoints, which is time borrowing.
+
+9. Top sign-off on run F2 after the ECO
+=======================================
+
+``signoff run signoff/tufa_hnf.toml -j 12 --record`` on the ECO's layout
+took 36 min. It ended as below.
+
+.. code-block:: text
+
+   FAIL  constrained  24 of 26 items passed, 2133 s
+           fail crossings/func: core_clk to ring_clk: no bound on the paths to u_tile0/scan_in[3], u_tile1/scan_in[3] and 6 more
+   OPEN  slack        37 of 45 items passed, 502 s
+   OPEN  clocks       24 of 33 items passed, 2132 s
+   OPEN  electrical   10 of 19 items passed, 500 s
+   SIGNOFF FAIL tufa_hnf (not signed off): 25 passed; failed: constrained; open: slack, clocks, electrical
+
+Routing, DRC, LVS, static IR (1.19%), gate simulation, equivalence,
+mutants (29 of 30, 19 of 20) and coverage (100% lines, 99.6% branches)
+pass. The main figures are listed below.
+
+===============================  ==============================================
+Figure                           Value
+===============================  ==============================================
+Func setup at SS                 -33.3 ps, 11 endpoints, 75.8 ps in all
+Hold at TT / FF                  -4.3 ps / -7.8 ps, every mode
+Tile pins over the slew limit    53 at SS, 61 at TT, 74 at FF
+Other pins over 320 ps at SS     21, worst 352.9 ps
+Port registers off the mean      phase counter 115.1 ps early at SS, 386 of
+                                 3,202 beyond 44.45 ps
+Clock slew at TT                 13 pins over 60 ps, worst 103.5 ps
+Cell area, top own / with tiles  11,863.3 um2 / 58,705.7 um2
+Power                            178.6 mW
+===============================  ==============================================
+
+The slew misses at the tile pins are mostly ring pins (47 of 53 at SS, 65
+of 74 at FF), the worst ``u_tile5/ring_in_data[9]`` at 78.9 ps against
+50.3 ps behind the BUFx2 repeater ``wire59368``. On run F2's global routes
+one tile pin was over at SS and 79 at FF. The ECO's slew repair found 170
+nets on the routed extraction and buffered them before the full reroute.
+Why the ring pins' slew rose after the reroute was not studied.
+
+The project's own checks on the same databases and sign-off outputs gave
+the results below, at two or three threads beside other runs.
+
+==========================  =========================================  ======
+Check                       Result                                     Status
+==========================  =========================================  ======
+SLVT share                  tile 7.89%, top 4.52%                      PASS
+Hold buffer area            tile 7.24%, top 4.95%                      PASS
+Scan groups                 26.32%, 24.84%, 24.42%, 24.42%, chains     PASS
+                            392 to 407 flops, 3.83% apart
+Scan port paths, leaf       232 ports, 0 failures; 143 latches, 143    PASS
+gates                       AND gates
+Floorplan                   every pin rule, 219 scan pins south        PASS
+Shift simulation, top       0 mismatches in load, unload and capture   PASS
+Static IR, full load        1.19% VDD, 1.16% VSS                       PASS
+Static IR, 1.25 x load      1.48% VDD, 1.45% VSS                       PASS
+Static IR, shift            top 1.20% VDD, 1.17% VSS, with the tile    PASS
+                            1.58% and 1.56%
+Flat timing                 func setup -41.9 ps and hold -11.0 ps at   FAIL
+                            SS, hold -9.7 ps at FF, shift hold
+                            -57.7 ps at SS and -44.5 ps at FF
+Clock skew                  top core registers 217.4 ps at SS and      FAIL
+                            143.4 ps at FF, against 44.4 ps
+==========================  =========================================  ======
+
+The worst flat shift hold misses run in each tile from
+``u_registers.u_snapshot_clear.request`` to the D pin of its request
+synchronizer's first stage. In shift both flops take the group's shift
+clock, and the tile's own sign-off does not time this core to ring path
+in shift. The path carries no data while scan enable is high. Its effect
+at the change of scan enable was not analysed.
+
+10. Scan input budgets of the tile chains
+=========================================
+
+The constrained check's failure comes from the snapshot clear. Its flops
+on ``ring_clk`` made the tile's chain 3 start on a ring flop, as the tile's
+timing view shows (``ring_clk -> scan_in[3] setup``). The top's scan
+constraints held chains 0 to 2 of each tile as the ones that start on a
+ring flop, so in func and capture the scan input of chain 3 was budgeted on
+``core_clk`` and its path crossed into ``ring_clk`` under the setup false
+path of the scan inputs, with no bound.
+
+``constraints/tufa_hnf/scan.sdc`` now reads the tile chains that start on a
+ring flop from the setup arcs of the tile's timing view. The layout of run
+F2 was built with the previous constraints. ``signoff run --only
+constrained,sdc,exceptions,slack`` with the new constraints on the same
+layout gave the lines below.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 3516 s
+   PASS  constrained  26 of 26 items passed, 3517 s
+   PASS  sdc          31 of 31 items passed, 3520 s
+   SIGNOFF PARTIAL tufa_hnf (not signed off): 3 passed
+
+Chain 3's scan inputs are now timed for hold on ``ring_clk``, and the paths
+from ``scan_in[43]`` into ``u_tile5/scan_in[3]`` miss by 18.9 ps at FF and
+5.9 ps at TT. The flow's hold repair saw these inputs on ``core_clk`` when
+the layout was made.
+
+That run read the constraints of commit 5555aab. Commit a9cdd75 then let
+the top's synthesis through, which reads the placed tile's view, written
+before the tile's chains are stitched, with no timing at its scan inputs.
+It takes the same chains wherever the view times them. Flat timing,
+which reads the tile as a netlist and traces the chains, was repeated
+with the constraints of commit a9cdd75 and gave the figures of section 9.
+An earlier partial run failed the exceptions check only because the file
+was edited while it ran, and was repeated.
+
+11. Tile sign-off on run F1's build
+===================================
 
 ``signoff run signoff/hnf_tile.toml -j 3 --record`` on run F1's tile, with
 the bench run ``snapshot_reset`` in its bench, took 30 min beside the top's
@@ -247,10 +409,10 @@ Power                       7.93 mW
 Two mutants survive in each set, among them ``hnf_parser.sv:90`` bit 1 of
 the end empty count stuck at 0 and ``hnf_ring_reset.sv:36`` the node reset
 stuck at 1 in the age count. They are listed as weaknesses of the bench in
-section 10.
+section 13.
 
-9. Stage times
-==============
+12. Stage times
+===============
 
 The stage times of runs F1 and F2 are listed below.
 
@@ -265,17 +427,31 @@ top cts             811 s
 top route_global    2,257 s     run F1; 1,951 s in run F2
 top route           3,891 s     run F2
 top eco_placed      504 s       run F2, 12 threads
+top eco             4,500 s     route 4,166 s, extraction and
+                                timing, second run
+top final and gds   33 s
+top sign-off        2,139 s     ``-j 12``
 ==================  ==========  ===================================
 
-10. What failed or was not checked
+The first run of the eco stage failed after about 79 min (section 8). The
+placed stage ran again in 503 s after commit 145cbd2 changed its script,
+with the same repairs.
+
+13. What failed or was not checked
 ==================================
 
-* The top was not signed off on the change set. The tile passes (section
-  8). The top's detailed
-  route of run F2 ended clean, and the ECO's placed stage met setup and
-  hold with the new nets unrouted, but the ECO's route had not ended when
-  this record was written. The GDS and sign-off of the top have
-  not run on it.
+* The top is not signed off on the change set. The tile passes (section
+  11). The top's sign-off on run F2 after the ECO ends SIGNOFF FAIL on the
+  constrained check, which the scan constraints of section 10 mend, and
+  is open on slack, clocks and electrical (section 9). The new constraints
+  were judged on the same layout by a partial run only, and no layout has
+  been built with them.
+* The tile input slew limits are not met on the new layout: 53 tile pins
+  over at SS, 61 at TT and 74 at FF. The ECO's repair on the routed
+  extraction did not hold through the full reroute.
+* The ECO's full reroute moved the repaired paths from +0.48 ps setup and
+  +2.02 ps hold to -33.3 ps and -7.8 ps, as in run X4. No second ECO
+  round was run.
 * The interface's bound of ten ring_clk cycles from the end of a core
   reset until counter reads are answered again comes from the RTL's
   handshake path. The bench checks only that reads whose header enters the
@@ -288,8 +464,6 @@ top eco_placed      504 s       run F2, 12 threads
   its ring clock stretch before each step keeps the clock edges apart only
   at the 0.889 ns period; a phase check guards the steps at others. The
   run was not played on a netlist.
-* The tile input slew limits hold at FF on 79 tile pins only after the
-  ECO, which has not run. The global route stage repairs slew at SS only.
 * The edge from which the ring reset acts (edge 5 of ``ring_clk``) was
   read from the RTL. The bench's ring_reset run has no word in flight at
   any of its resets, so the simulation did not show it.

@@ -67,6 +67,7 @@ rebuild-f F1        7d5ad88   tufa_hnf   groute    -29.8     -49     -6.1       
 rebuild-f F2        358bcf2   tufa_hnf   route     +1.6      0       -2.6       0     0           58,899
 rebuild-f tile F1   1df84f6   hnf_tile   signoff   +28.7     0       +0.4       0     0           3,785
 rebuild-f F2 eco    3ad98d4   tufa_hnf   eco       +0.48     0       +2.02      n/a   n/a         n/a
+rebuild-f F2 so     145cbd2   tufa_hnf   signoff   -33.3     -76     -7.8       0     n/a         58,706
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -149,7 +150,9 @@ tile input slew limits and the south scan pins. Run F2 repeated F1's
 global route stage with its repair kept off delay cells and routed it in
 detail; its slacks are those of the global route stage, and its DRC is the
 detailed router's count. Row F2 eco is the ECO's placed stage on run F2's
-routed database, with its new nets unrouted (record rebuild-f).
+routed database, with its new nets unrouted (record rebuild-f). Row F2 so
+is the top's sign-off after the ECO's full reroute, hold being the worst
+of every mode, at FF.
 The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a
