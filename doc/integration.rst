@@ -345,8 +345,9 @@ figures are of an earlier clock tree and serve only for planning.
 -------------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each may be
-asserted alone at any time for at least one cycle of its clock. Each is
-synchronized inside the block. What each reset does, and each register's reset
+asserted alone at any time for at least one cycle of its clock, within the
+limits of Tufa-HNF interface, section 7.1. Each is synchronized inside the
+block. What each reset does, and each register's reset
 domain, is given in Tufa-HNF interface, section 7.1. Both clocks must keep
 running while either reset is low and while a commit or a snapshot is in
 flight.

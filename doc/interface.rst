@@ -359,9 +359,10 @@ A core reset does not clear the snapshot registers at once. Each tile and the
 top refuse reads of their snapshot registers from at most four rising edges of
 ``ring_clk`` after the core reset reaches them, clear the registers after the
 reset has ended, and answer reads again within ten cycles of ``ring_clk`` after
-the core reset ends. A read answered before the refusal returns the previous
-snapshot, and a read after it returns zero until the next snapshot. No read
-returns a value that is partly cleared.
+the core reset ends, or after the first access that follows a ring reset if that
+is later. A read answered before the refusal returns the previous snapshot, and
+a read after it returns zero until the next snapshot. No read returns a value
+that is partly cleared.
 
 6.3 Tile registers
 ------------------
@@ -454,7 +455,8 @@ r    Name                   Stage  Counts
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
 synchronized in the top and distributed as a synchronous reset. Either reset
 can be asserted alone, at any time, and must be held low for at least one
-cycle of its clock.
+cycle of its clock. ``rst_n`` must stay high for at least four cycles of
+``ring_clk`` between two core resets.
 
 While the core domain is in reset, the input bus is ignored, ``tx_valid`` is
 low, every counter is cleared, counter reads are refused, and the active
