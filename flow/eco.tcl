@@ -232,11 +232,19 @@ if {$level eq "tufa_hnf" && $from eq "routed"} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# Nets that repair creates or rewires carry no extracted wires, and the
-# timer takes them as bare pins until they are routed and extracted.
-# Placement estimates for them, made before the SPEF was read, stopped
-# setup repair with GRT-0703 under the incremental global route. Hold
-# delay goes behind the port buffers, as in the earlier stages. The hold
+# Repair estimates the nets that it creates or rewires from placement,
+# while every other net keeps its extracted wires. Without an estimate the
+# timer took a new net as bare pins, and repair_design buffered on wire
+# load models. Its BUFx2 repeater wire59368 then drove the ring input
+# u_tile5/ring_in_data[9] at 78.9 ps against 50.3 ps at SS once routed
+# (run F2). The estimate comes after the clock edits, which otherwise stop
+# repair with EST-0104, and before the SPEF, which replaces it.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+
+# Hold delay goes behind the port buffers, as in the earlier stages. The hold
 # margin covers the later reroute, which moved the tile's worst
 # fast-corner hold slack by 0.75 ps when every net was routed again.
 set hold_margin 2
@@ -357,6 +365,7 @@ puts "eco: [llength $changed] nets changed"
 global_connect
 save_stage $to
 report_slack placed
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_${session}_electrical.txt
 set out [open $report a]
 puts $out [format "%-24s %6d" "cells new or resized" $added]
 puts $out [format "%-24s %6d" "cells removed" $removed]
