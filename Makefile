@@ -134,14 +134,14 @@ own-floorplan-hnf_tile own-floorplan-tufa_hnf: own-floorplan-%:
 # Threads of the steps that run together, 15 at most by default
 #
 #   Steps                                          Threads
-#   tile stages                                    THREADS_hnf_tile, 8
+#   tile stages                                    THREADS_hnf_tile, 7
 #   top stages, tile sign-off, checks of the tile  THREADS + SIGNOFF_TILE_JOBS, 12 + 3
 #   top sign-off, checks of the final databases    THREADS + OWN_THREADS, 12 + 3
 #   checks of the sign-off runs, hand-off views    OWN_THREADS + THREADS, 3 + 12
 #
 # A stage's hash covers its thread count, so each level keeps the count
 # its current stages were built with.
-THREADS_hnf_tile  ?= 8
+THREADS_hnf_tile  ?= 7
 SIGNOFF_TILE_JOBS ?= 3
 SIGNOFF_FLOW       = THREADS=$(THREADS) THREADS_hnf_tile=$(THREADS_hnf_tile)
 
