@@ -68,6 +68,9 @@ rebuild-f F2        358bcf2   tufa_hnf   route     +1.6      0       -2.6       
 rebuild-f tile F1   1df84f6   hnf_tile   signoff   +28.7     0       +0.4       0     0           3,785
 rebuild-f F2 eco    3ad98d4   tufa_hnf   eco       +0.48     0       +2.02      n/a   n/a         n/a
 rebuild-f F2 so     145cbd2   tufa_hnf   signoff   -33.3     -76     -7.8       0     n/a         58,706
+rebuild-g G1        6d96d9b   tufa_hnf   route     -1.7      -2      -2.3       0     0           n/a
+rebuild-g G1 eco    6d96d9b   tufa_hnf   eco       +0.29     0       +2.00      n/a   n/a         n/a
+rebuild-g G1 so     6d96d9b   tufa_hnf   signoff   -27.2     -138    -30.9      0     n/a         58,734
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -153,6 +156,12 @@ detailed router's count. Row F2 eco is the ECO's placed stage on run F2's
 routed database, with its new nets unrouted (record rebuild-f). Row F2 so
 is the top's sign-off after the ECO's full reroute, hold being the worst
 of every mode, at FF.
+Run rebuild-g G1 rebuilt the top from its floorplan on the scan budgets of
+the tile chains and with the ECO's new nets estimated from placement. Its
+route row gives the global route stage's slacks and the detailed router's
+count, its eco row the ECO's placed stage, and its so row the sign-off
+after the full reroute, hold being the worst of every mode, shift at FF
+(record rebuild-g).
 The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a
