@@ -24,16 +24,30 @@ source flow/route_layers.tcl
 # router misreads the rewritten wires of the nets that it keeps, with half
 # a million violations and a crash (DRT checkConnectivity) on the tile.
 if {![info exists ::env(HNF_MODE)]} {
-    if {![file exists $build/routed.odb]} {
-        error "eco: $build/routed.odb not found"
-    }
     file mkdir $build/logs
 
+    # The first round repairs the routed database and routes the top again
+    # in full. The second, trim, repairs what that reroute moved, on the
+    # rerouted extraction, and routes its changed nets alone. After run G1's
+    # full reroute, shift hold on the length registers went from +2.07 ps
+    # in the repair's view to -30.87 ps at FF, and 32 tile pins at SS took
+    # more slew than their limit where the repair had left one.
+    set round [expr {[info exists ::env(HNF_ECO_ROUND)] ? $::env(HNF_ECO_ROUND) : "first"}]
+    switch $round {
+        first   { set source routed; set prefix "";      set stage eco      }
+        trim    { set source eco;    set prefix "trim_"; set stage eco_trim }
+        default { error "eco: HNF_ECO_ROUND is $round, not first or trim" }
+    }
+    if {![file exists $build/$source.odb]} {
+        error "eco: $build/$source.odb not found"
+    }
+
     proc run_session {session mode from to {corners {slow fast}}} {
-        global level build
+        global level build round source
         set output $build/logs/eco_$session.out
         if {[catch {exec env HNF_LEVEL=$level HNF_SESSION=$session HNF_MODE=$mode HNF_FROM=$from HNF_TO=$to \
-                HNF_CORNERS=$corners openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+                HNF_CORNERS=$corners HNF_ECO_ROUND=$round HNF_ECO_SOURCE=$source \
+                openroad -no_init -no_splash -exit -threads $::env(THREADS) \
                 -log $build/logs/eco_$session.log flow/eco.tcl >& $output}]} {
             error "eco: $session session failed\n[exec tail -3 $output]"
         }
@@ -46,26 +60,31 @@ if {![info exists ::env(HNF_MODE)]} {
     # clocks take the slow corner's latency at the fast corner too when both
     # are loaded. Shift hold read -291 ps at SS and -330 ps on 20,254
     # endpoints that way on run R1's routed database.
+    #
+    # The first round extracts the routed database here, and the trim round
+    # reads the extraction that the first round's checks were timed on.
     if {$part in {repair all}} {
-        run_session extract_routed   extract routed         {}
-        run_session func             func    routed         eco_func
-        run_session shift_slow       shift   eco_func       eco_shift_slow slow
-        run_session shift_fast       shift   eco_shift_slow eco_placed     fast
+        if {$round eq "first"} {
+            run_session extract_routed extract routed {}
+        }
+        run_session ${prefix}func       func  $source                  ${stage}_func
+        run_session ${prefix}shift_slow shift ${stage}_func            ${stage}_shift_slow slow
+        run_session ${prefix}shift_fast shift ${stage}_shift_slow      ${stage}_placed     fast
     }
     if {$part in {route all}} {
         # A violation against a tile's fixed shape can outlast the router's
         # passes (run F2's ECO ended on one M4 spacing at u_tile4). Its nets
         # are then routed again alone, from the route's saved database.
-        file delete $build/eco_violations.odb
-        if {[catch {run_session route route eco_placed eco} message]} {
-            if {![file exists $build/eco_violations.odb]} { error $message }
+        file delete $build/${stage}_violations.odb
+        if {[catch {run_session ${prefix}route route ${stage}_placed $stage} message]} {
+            if {![file exists $build/${stage}_violations.odb]} { error $message }
             puts "eco: route ended on violations, routing their nets again"
-            run_session route_again route eco_violations eco
+            run_session ${prefix}route_again route ${stage}_violations $stage
         }
-        run_session extract_eco      extract eco            {}
-        run_session func_check       func    eco            {}
-        run_session shift_check_slow shift   eco            {}             slow
-        run_session shift_check_fast shift   eco            {}             fast
+        run_session extract_$stage             extract $stage {}
+        run_session ${prefix}func_check        func    $stage {}
+        run_session ${prefix}shift_check_slow  shift   $stage {} slow
+        run_session ${prefix}shift_check_fast  shift   $stage {} fast
     }
     exit
 }
@@ -75,13 +94,16 @@ set from    $::env(HNF_FROM)
 set to      $::env(HNF_TO)
 set session $::env(HNF_SESSION)
 set corners $::env(HNF_CORNERS)
+set round   [expr {[info exists ::env(HNF_ECO_ROUND)]  ? $::env(HNF_ECO_ROUND)  : "first"}]
+set source  [expr {[info exists ::env(HNF_ECO_SOURCE)] ? $::env(HNF_ECO_SOURCE) : "routed"}]
 set reports $build/reports
 set report  $reports/eco_$session.txt
 set started [clock seconds]
 
-# The placed databases between the repairs keep the routed database's
-# wires on every net that repair left alone, and are timed on its SPEF.
-set routed_from [expr {$from eq "eco" ? "eco" : "routed"}]
+# The placed databases between the repairs keep the round's routed
+# database's wires on every net that repair left alone, and are timed on
+# its SPEF. The checks time the round's own route.
+set routed_from [expr {$from in {routed eco eco_trim} ? $from : $source}]
 set spef        $build/$routed_from.spef
 
 # The tile reroutes only the changed nets. HNF_ECO_REROUTE=full removes
@@ -92,7 +114,10 @@ set spef        $build/$routed_from.spef
 # changed nets of run R1's func repair were routed, the first pass left
 # 3,923 violations and the second 1,688 at 90% of the top, where run R1's
 # full route ended clean after seven passes.
-set reroute [expr {$level eq "tufa_hnf" ? "full" : "changed"}]
+#
+# The trim round reroutes the changed nets at the top too, so that every
+# other net keeps the wires that its repair was timed on.
+set reroute [expr {$level eq "tufa_hnf" && $round eq "first" ? "full" : "changed"}]
 if {[info exists ::env(HNF_ECO_REROUTE)]} {
     set reroute $::env(HNF_ECO_REROUTE)
 }
@@ -225,8 +250,8 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 
-# Clock edits in the first session
-if {$level eq "tufa_hnf" && $from eq "routed"} {
+# Clock edits in the first session of each round
+if {$level eq "tufa_hnf" && $from eq $source} {
     source flow/eco_clock.tcl
 }
 
@@ -244,12 +269,62 @@ foreach corner $corners {
     read_spef -corner $corner $spef
 }
 
+# The SPEF read deletes every estimate, so the nets that it does not hold
+# were bare until repair touched them in the first round of run G1. The
+# trim round estimates them again, the nets of the clock edits and those
+# that the round's earlier sessions changed.
+if {$round ne "first"} {
+    set unextracted {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            lappend unextracted $name
+        }
+    }
+    foreach earlier {func shift_slow} {
+        set list $build/eco_${round}_${earlier}_changed.txt
+        if {"${round}_$earlier" eq $session} break
+        set file [open $list]
+        lappend unextracted {*}[split [string trim [read $file]] "\n"]
+        close $file
+    }
+    set estimated 0
+    foreach name [lsort -unique $unextracted] {
+        if {[$block findNet $name] eq "NULL"} continue
+        set net [sta::find_net $name]
+        if {$net eq "NULL"} { error "eco: the timer has no net $name" }
+        est::estimate_parasitic_net $net
+        incr estimated
+    }
+    sta::delays_invalid
+    puts "eco: $estimated nets estimated after the SPEF"
+}
+
 # Hold delay goes behind the port buffers, as in the earlier stages. The hold
 # margin covers the later reroute, which moved the tile's worst
 # fast-corner hold slack by 0.75 ps when every net was routed again.
-set hold_margin 2
+set hold_margin  2
+set setup_margin [expr {$round eq "first" ? 0 : 3}]
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
+
+# The trim round repairs slew again on the nets that repair created or
+# changed, which are timed on estimates, with the other nets held. Routed
+# repeater nets into tile ring pins took up to 1.43 times their estimated
+# slew at SS and 1.58 times at FF (run G1, estimate on the placed database
+# against the rerouted extraction), so the repair keeps 30% of each limit.
+if {$round ne "first"} {
+    set held {}
+    dict for {name pins} [net_pins] {
+        set net [$block findNet $name]
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design -slew_margin 30
+    foreach net $held { $net setDoNotTouch 0 }
+    puts "eco: slew repaired with margin, [llength $held] nets held"
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
 
 # Delay cells are freed for hold repair only. Freed before slew repair,
 # HB1xp67 became the repeater of 118 long nets, whose missing wires hid

@@ -186,8 +186,9 @@ foreach phase_net $phase_nets {
     puts [format "eco_clock: latches %.1f ps after their root mux at SS, mean of %d, phase counter net %s %.1f ps, %d delay cells ahead" \
         $latch_mean $latch_count [$phase_net getName] $phase_arrival [expr {[llength $chain] - 1}]]
 
-    # Delay cells left without loads go
-    if {$best_net ne $phase_net} {
+    # Delay cells left without loads go. The trim round reports the
+    # arrivals and keeps the counter where the first round put it.
+    if {$round eq "first" && $best_net ne $phase_net} {
         foreach iterm $net_pins {
             $iterm disconnect
             $iterm connect $best_net
@@ -208,6 +209,96 @@ foreach phase_net $phase_nets {
 if {$removed_cells > 0} {
     puts "eco_clock: $removed_cells phase counter delay cells removed"
     dict set clock_edits phase_cells $removed_cells
+}
+
+# ----------------------------------------------------------------------
+# Early port registers
+# ----------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 44.45 ps of the mean
+# clock arrival at every corner. On run G1's rerouted layout 358 input
+# registers of the boundary lay 44 to 81 ps before the mean at SS, on
+# leaves of the boundary's gates, whose subtrees are shallower than the
+# rest. The trim round delays each such leaf at its buffer's input, so
+# that the leaf net keeps its wires. The phase counter is clocked at the
+# depth of the leaf gates on purpose and is left out.
+set port_target 25.0
+set port_delays 0
+if {$round ne "first"} {
+    set core_mean [mean_clock_arrival core_clk slow]
+    # Data ports alone, since the scan, test and reset inputs reach every
+    # register or a synchronizer
+    set data_inputs [lmap port [all_inputs -no_clocks] {
+        expr {[regexp {^(scan_|test_mode|rst_n|ring_rst_n)} [get_full_name $port]] ? [continue] : $port}
+    }]
+    set data_outputs [lmap port [all_outputs] {
+        expr {[regexp {^scan_} [get_full_name $port]] ? [continue] : $port}
+    }]
+    set port_pins {}
+    foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+                         [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[regexp {^u_test_clocks\.scan_phase} [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [lsearch -exact $port_pins $clock_pin] < 0} {
+            lappend port_pins $clock_pin
+        }
+    }
+
+    # Offsets from the mean at SS, by leaf net
+    set leaves [dict create]
+    foreach iterm $port_pins {
+        set found [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise 1]
+        if {![dict exists $found core_clk slow]} continue
+        set offset [expr {[sta::time_sta_ui [dict get $found core_clk slow]] - $core_mean}]
+        dict lappend leaves [[$iterm getNet] getName] $offset
+    }
+    set port_count 0
+    dict for {name offsets} $leaves { incr port_count [llength $offsets] }
+    puts [format "eco_clock: %d port registers on %d leaves, core_clk mean %.1f ps at SS" \
+        $port_count [dict size $leaves] $core_mean]
+
+    dict for {name offsets} $leaves {
+        set earliest [tcl::mathfunc::min {*}$offsets]
+        set latest   [tcl::mathfunc::max {*}$offsets]
+        if {$earliest >= -$port_target} continue
+        set amount [expr {min(-$port_target - $earliest + 10.0, $port_target - $latest)}]
+        set net    [$block findNet $name]
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        set leaf   [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : "NULL"}]
+        if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]] || $amount < 20.0} {
+            puts [format "eco_clock: leaf %s from %.1f to %.1f ps not delayed" $name $earliest $latest]
+            continue
+        }
+
+        # Delay cells of the clock tree stage by their delay at SS
+        set cells {}
+        foreach {master step} {HB4xp67_ASAP7_75t_L 80.0 HB2xp67_ASAP7_75t_L 50.0 BUFx2_ASAP7_75t_L 30.0} {
+            while {$amount >= $step} {
+                lappend cells $master
+                set amount [expr {$amount - $step}]
+            }
+        }
+        if {$amount >= 15.0} { lappend cells BUFx2_ASAP7_75t_L }
+        set input [$leaf findITerm A]
+        lassign [$leaf getLocation] x y
+        foreach master $cells {
+            set cell_name eco_${round}_clock_delay_$port_delays
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell_name]
+            [$cell findITerm A] connect [$input getNet]
+            set delayed [odb::dbNet_create $block ${cell_name}_clk]
+            $delayed setSigType CLOCK
+            [$cell findITerm Y] connect $delayed
+            $input disconnect
+            $input connect $delayed
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            incr port_delays
+        }
+        puts [format "eco_clock: leaf %s from %.1f to %.1f ps, %s ahead of %s" \
+            $name $earliest $latest $cells [$leaf getName]]
+    }
+    dict set clock_edits port_delays $port_delays
 }
 
 # ----------------------------------------------------------------------
@@ -262,7 +353,7 @@ foreach buffer [$block getInsts] {
             incr y_total $y
         }
         set master [expr {[llength $far] > 8 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
-        set name   eco_clock_split_$split_count
+        set name   [expr {$round eq "first" ? "eco_clock_split" : "eco_${round}_clock_split"}]_$split_count
         set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         [$inst findITerm A] connect $net
         set split  [odb::dbNet_create $block ${name}_clk]

@@ -12,7 +12,8 @@
 
 set block   [ord::get_db_block]
 set changed {}
-foreach repaired {func shift_slow shift_fast} {
+set prefix  [expr {$round eq "first" ? "" : "${round}_"}]
+foreach repaired [list ${prefix}func ${prefix}shift_slow ${prefix}shift_fast] {
     set list $build/eco_${repaired}_changed.txt
     if {![file exists $list]} { error "eco: $list not found" }
     set file [open $list]
@@ -27,7 +28,7 @@ foreach repaired {func shift_slow shift_fast} {
 if {$from eq "${to}_violations"} {
     set reroute  changed
     set changed  {}
-    set file     [open $reports/eco_route_drc.rpt]
+    set file     [open $reports/eco_${prefix}route_drc.rpt]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
         foreach candidate [list $name [string map {\\ {}} $name]] {
             set net [$block findNet $candidate]

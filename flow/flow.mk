@@ -143,7 +143,7 @@ endef
 TILE_VIEWS_FINAL = $(BUILD)/hnf_tile/hnf_tile_SS.lib $(BUILD)/hnf_tile/hnf_tile_TT.lib $(BUILD)/hnf_tile/hnf_tile_FF.lib
 
 $(eval $(call back_end,hnf_tile,$(TILE_SDC),,,route,routed))
-$(eval $(call back_end,tufa_hnf,$(TOP_SDC),$(TILE_VIEWS_FINAL),$(BUILD)/hnf_tile/6_final.gds,eco,eco,HNF_FINAL_SOURCE=eco))
+$(eval $(call back_end,tufa_hnf,$(TOP_SDC),$(TILE_VIEWS_FINAL),$(BUILD)/hnf_tile/6_final.gds,eco_trim,eco_trim,HNF_FINAL_SOURCE=eco_trim))
 
 # The tile routes globally and in detail in one stage. The top saves its
 # global routes, judged in every mode, before the long detailed route.
@@ -165,6 +165,16 @@ tufa_hnf-eco_placed: tufa_hnf-route
 
 tufa_hnf-eco: tufa_hnf-eco_placed
 	$(call stage,tufa_hnf,eco,$(BUILD)/tufa_hnf/eco.odb,$(BUILD)/tufa_hnf/eco_placed.odb $(ECO_LISTS) $(TOP_SDC) $(TILE_VIEWS_FINAL) $(HNF_ROOT)/flow/fences.tcl $(HNF_ROOT)/flow/route_layers.tcl $(HNF_ROOT)/flow/eco_route.tcl,$(HNF_ROOT)/flow/eco.tcl,HNF_ECO_PART=route)
+
+# The trim round repairs on the first round's rerouted extraction and
+# routes only the nets that it changes
+ECO_TRIM_LISTS = $(BUILD)/tufa_hnf/eco_trim_func_changed.txt $(BUILD)/tufa_hnf/eco_trim_shift_slow_changed.txt $(BUILD)/tufa_hnf/eco_trim_shift_fast_changed.txt
+
+tufa_hnf-eco_trim_placed: tufa_hnf-eco
+	$(call stage,tufa_hnf,eco_trim_placed,$(BUILD)/tufa_hnf/eco_trim_placed.odb,$(BUILD)/tufa_hnf/eco.odb $(BUILD)/tufa_hnf/eco.spef $(TOP_SDC) $(TILE_VIEWS_FINAL) $(HNF_ROOT)/flow/fences.tcl $(HNF_ROOT)/flow/route_layers.tcl $(HNF_ROOT)/flow/eco_clock.tcl,$(HNF_ROOT)/flow/eco.tcl,HNF_ECO_PART=repair HNF_ECO_ROUND=trim)
+
+tufa_hnf-eco_trim: tufa_hnf-eco_trim_placed
+	$(call stage,tufa_hnf,eco_trim,$(BUILD)/tufa_hnf/eco_trim.odb,$(BUILD)/tufa_hnf/eco_trim_placed.odb $(ECO_TRIM_LISTS) $(TOP_SDC) $(TILE_VIEWS_FINAL) $(HNF_ROOT)/flow/fences.tcl $(HNF_ROOT)/flow/route_layers.tcl $(HNF_ROOT)/flow/eco_route.tcl,$(HNF_ROOT)/flow/eco.tcl,HNF_ECO_PART=route HNF_ECO_ROUND=trim)
 
 tufa_hnf-cts: hnf_tile-views
 tufa_hnf-gds: hnf_tile-gds
