@@ -44,6 +44,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
+# ---- Registers clocked apart ----
+[[timing.offset]]
+name   = ["u_test_clocks.scan_phase*"]
+reason = "the shift phase counter is clocked at the depth of the leaf clock gates, whose latches its count enables within one test clock cycle in shift; scan_phase is timed from that clock (integration notes, section 7.2)"
+
 # ---- Port budgets beyond the specification's modes ----
 [[timing.port]]
 name = "scan_phase*"
