@@ -71,6 +71,8 @@ rebuild-f F2 so     145cbd2   tufa_hnf   signoff   -33.3     -76     -7.8       
 rebuild-g G1        6d96d9b   tufa_hnf   route     -1.7      -2      -2.3       0     0           n/a
 rebuild-g G1 eco    6d96d9b   tufa_hnf   eco       +0.29     0       +2.00      n/a   n/a         n/a
 rebuild-g G1 so     6d96d9b   tufa_hnf   signoff   -27.2     -138    -30.9      0     n/a         58,734
+eco-trim G2 eco     b9d3a43   tufa_hnf   eco       +0.62     0       +2.01      n/a   n/a         n/a
+eco-trim G2 so      eba81cb   tufa_hnf   signoff   -1.1      -2      -4.3       0     n/a         58,759
 ==================  ========  =========  ========  ========  ======  =========  ====  ==========  ===============
 
 The top's cell area counts the eight tiles. The sign-off rows give hold as
@@ -162,6 +164,11 @@ route row gives the global route stage's slacks and the detailed router's
 count, its eco row the ECO's placed stage, and its so row the sign-off
 after the full reroute, hold being the worst of every mode, shift at FF
 (record rebuild-g).
+Run eco-trim G2 is the ECO's trim round on run G1's rerouted database, a
+second repair on that database's extraction with a route of its changed
+nets alone. Its eco row gives the trim round's placed stage, and its so row
+the sign-off of its routed layout, hold being the worst of every mode,
+func at FF (record eco-trim).
 The rebuild time row built nothing.
 It sets the stage times of other runs on the timeline of ``make signoff``
 of commit 89cd43a, whose order was checked by dry runs and by runs with a
